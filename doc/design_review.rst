@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later from the
+same reading. Each finding below has a failing case, its severity, the fix taken
+into the specification (or the reason for none), and the test or run that
+covers it. A test or run marked open does not exist yet, with the reason.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A single column of four 8.36 x 28 um deskew buffers in a 120 um partition leaves 2 um gaps, about 94 east-west tracks, for 71 write-bus nets per band and more.
+     - high
+     - Two staggered macro columns (links 0 and 2 west, 1 and 3 about 12 um east), each open over half its height; a band's write bus passes through the neighbouring band's open height.
+     - Global route of the first partition floorplan, horizontal congestion read at the macro ends (runs/).
+   * - R2
+     - Bank read clocks hung on the gated write branch get no edge for reads of steps 4 to 10 between two events' writes.
+     - medium
+     - Each bank ``wclk`` on the write registers' branch and each ``rclk`` on the read capture registers' branch, each gated by its own port enable.
+     - Sustained workload run with the clock-gate wrapper modelled, every beat of steps 0 to 15 checked against the model.
+   * - R3
+     - The fakeregfile Liberty charges 1.345 pJ per clock edge, about 3 mW per pin; ungated, the 32 macros draw about 214 mW against 48 mW and break the IR split.
+     - medium
+     - Macro clocks gated by their port enables; IR split 0.7% partition and 2.3% top; power read at the first top with a grid.
+     - Open until the first gridded top with the sustained workload (``macro_power_mw``, ``ir_drop_pct``).
+   * - R4
+     - 1,280 bank inputs each need 50 ps of hold against 41 to 47 ps of clock-to-output at FF; buffering them takes 187 to 467 um2 against the top's budget of about 390 um2.
+     - medium
+     - Macro clock pins hung one level above the leaves of the registers that feed them, so that the macros are clocked 40 to 50 ps early.
+     - Open until the top's first clock tree and hold repair (hold-buffer area script, macro share).
+   * - R5
+     - 4 x 120 um of partitions and three 10 um channels fill the west edge, with no rows for port buffers, and a 150 um L leaves a 15 um tile channel.
+     - low
+     - Partitions 5 um in from the west edge with a strip of rows for port buffers; 10 um channels.
+     - Floorplan check script on the first top floorplan (channel widths, west-edge port buffer placement).
+   * - R6
+     - 5,120 to 6,144 register bits and about 9,200 mux bits plus control give the top 18,000 to 20,000 cells, not 16,000.
+     - low
+     - The plan carries 18,000 to 20,000; the first synthesis count is recorded against the estimate. Nothing is cut or padded.
+     - First synthesis of the top, cell count and area (runs/).
+   * - R7
+     - One bit error in an event header keeps lock but frames no event, so that link pairs event k with the others' k+1 forever; a marker on a different event also passes if that link is early.
+     - high
+     - Frame by count once aligned, write exactly 56 words per event, flag damaged headers, check each header's event number, start only when all 16 report the same marker event number.
+     - Bench cases: one corrupted header at zero skew with link 9 checked for ten events; one link's marker on a different event.
+   * - R8
+     - A read of an rx counter while its quad is in reset with ``rx_clk`` stopped waits for ever.
+     - high
+     - Core-side shadows refreshed by a free-running snapshot handshake; reads never wait on ``rx_clk``; a stale bit.
+     - Bench case: ``rx_clk_1`` stopped in reset, link 5 counter then a core register read, each within a fixed bound.
+   * - R9
+     - An AHB write whose address phase precedes a core reset by one cycle is performed after release with OKAY, or a late acknowledge completes the next access.
+     - high
+     - CORE_IN_RESET flag, ERROR for waiting and new core accesses, request synchronizer reset to "already seen", new request only after the acknowledge is low.
+     - Bench case: ``core_rst_n`` one hclk cycle after a write's address phase, 2-cycle and 1 us resets.
+   * - R10
+     - A one-sided reset clears the write pointer under a live synchronizer, and the reader sees words that were never written.
+     - medium
+     - A reset of either side clears both pointers; ``link_words`` reads 0 while either is asserted.
+     - Bench case: ``rx_rst_n_1`` with steps 54 and 55 pending; no stale word reaches the ring port.
+   * - R11
+     - A ring-port stall of about 90 cycles at 120 ns skew overflows the earliest buffer and costs an orbit; after a long stall an old FULL slot is delivered untagged.
+     - medium
+     - Skip the whole event on all links when no slot is free at 60 words; count it; every beat carries ``ring_crossing``.
+     - Bench cases: ``ring_ready`` low for 100 and 10,000 cycles at 120 ns skew, skips counted, the first tag checked.
+
+Second review
+-------------
+
+These cases were raised by reading the plan; each was worked through against
+the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The PHY launches with ``rx_clk`` at its own pins. Port budgets count from the clock at the registers, so up to 350 ps of insertion is credited to the PHY, and a rising-edge input register captures up to 200 ps after the data may change.
+     - high
+     - A falling-edge capture register ahead of R0, half a period after the launching edge, with margin both ways whatever the insertion. A timing check from the ``rx_clk`` port with propagated insertion is added to the own scripts once the partition has a tree.
+     - Open until the partition has a clock tree (own timing check from the port); the RTL structure is in place.
+   * - S2
+     - A link that leaves alignment in the last event before a marker restarts at the marker while the other links still hold words of the previous event, so every later event mixes two events unseen.
+     - high
+     - A realignment request and acknowledge to each partition: writes stop and both pointers of every buffer clear; links arm only after all four acknowledge.
+     - Bench case: one link faults in the last event before a marker; every link restarts at the same event.
+   * - S3
+     - An asynchronously asserted "core in reset" flag reaches flops of the running hclk domain by different delays, so a read can end OKAY with false data; the rx reset flag has the same fault in the core domain.
+     - high
+     - The asynchronous catch is followed by two flops of the receiving clock before any logic reads it; pointer masks are released only after both pointers have cleared.
+     - Bench cases of the core and rx resets in mid-traffic (R9, R10); structure checked by the crossing check at sign-off.
+   * - S4
+     - A local crossing counter sampled at issue tags an event that waited in the deskew buffers for a slot with the wrong crossing.
+     - medium
+     - The tag is the marker header's crossing number plus six for each event issued or skipped; the local counter is only recorded.
+     - Bench case: long ``ring_ready`` stalls at 120 ns skew, tags checked against the model (R11).
+   * - S5
+     - An rx reset one cycle after step 55 is issued clears the pointers before the read, and the event is already leaving on the ring port with a wrong or old ring 55.
+     - high
+     - The reader starts an event only after step 55 has returned ``word_valid`` from all four partitions; an event with a lost step is dropped. About four cycles are added to the latency budget, which stays within 24.
+     - Bench case: ``rx_rst_n_1`` with steps 54 and 55 pending (R10).

@@ -1,0 +1,540 @@
+Guillemot-CTI interface
+=======================
+
+This note gives everything that can be seen at the pins of ``guillemot_cti`` and
+of its hardened partition ``link_partition``: the ports, the link block format,
+the ring read port, the register map reached over AHB-Lite, and what each port
+does around a reset. It is complete enough to write a testbench from. Where two
+requests can meet on one address or resource, the outcome is stated, or the
+order is stated to be free.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Notes
+   * - ``clk_core``
+     - 0.891 ns (1,122.2 MHz, 28 x 40.079 MHz)
+     - top datapath, banks, registers, read side of the deskew buffers
+   * - ``rx_clk_0`` .. ``rx_clk_3``
+     - 2.495 ns (400.8 MHz, 10 x 40.079 MHz)
+     - one per PHY quad, phase unknown
+   * - ``hclk``
+     - 4.0 ns
+     - AHB-Lite slave only
+   * - ``core_rst_n``, ``rx_rst_n_0`` .. ``rx_rst_n_3``, ``hresetn``
+     - asynchronous, active low
+     - one for each clock domain
+
+In the system the recovered clocks and ``clk_core`` derive from the 40.079 MHz
+crossing clock, so a link block lasts exactly 2.8 core cycles and an event of 60
+blocks lasts exactly 168 core cycles. The design does not depend on that ratio:
+a frequency offset shows up as a deskew overflow and a realignment.
+
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer of its own domain. A reset ends for the logic at the second rising
+edge of its clock after the port rises, and the port then works from the next
+cycle on. Every clock must run for at least two cycles after its reset port
+rises. With ``test_mode`` high the synchronizers pass the port straight through.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``rx_data_N``
+     - in
+     - 264
+     - ``rx_clk_N``
+     - four links of quad N, link l in bits 66l+65 to 66l, bit 66l received first
+   * - ``ring_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - a beat is offered
+   * - ``ring_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - the cluster finder takes the beat
+   * - ``ring_data``
+     - out
+     - 512
+     - ``clk_core``
+     - half a ring, sector 8h+j in bits 64j+63 to 64j
+   * - ``ring_step``
+     - out
+     - 6
+     - ``clk_core``
+     - eta step of the beat, 0 to 55
+   * - ``ring_half``
+     - out
+     - 1
+     - ``clk_core``
+     - 0 for sectors 0 to 7, 1 for sectors 8 to 15
+   * - ``ring_last``
+     - out
+     - 1
+     - ``clk_core``
+     - high on step 55, half 1
+   * - ``ring_crossing``
+     - out
+     - 12
+     - ``clk_core``
+     - crossing number of the event
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - level, high while any enabled interrupt status bit is set
+   * - ``crossing_zero``
+     - in
+     - 1
+     - ``clk_core``
+     - one-cycle strobe at crossing 0 of the orbit
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test clock
+     - held low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 48
+     - test clock
+     - bits 8p+7 to 8p are the chains of partition p, bits 47 to 32 the top's own
+
+Partition ports
+---------------
+
+``link_partition`` is instantiated four times as ``u_partition_0`` to
+``u_partition_3``. Partition p serves global links 4p to 4p+3. Every output is
+driven from a register, and every ``clk_core`` input is captured in a register at
+the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``rx_clk``, ``rx_rst_n``, ``rx_data``
+     - in
+     - 1, 1, 264
+     - ``rx_clk``
+     - PHY quad, as at the top
+   * - ``clk_core``, ``core_rst_n``
+     - in
+     - 1, 1
+     -
+     - core clock and raw core reset
+   * - ``link_words``
+     - out
+     - 28
+     - ``clk_core``
+     - bits 7l+6 to 7l: words held in the deskew buffer of link l (0 to 64)
+   * - ``link_status``
+     - out
+     - 128
+     - ``clk_core``
+     - 32 bits per link, see below
+   * - ``read_issue``
+     - in
+     - 1
+     - ``clk_core``
+     - read one word from each of the four buffers
+   * - ``word_valid``, ``word_data``
+     - out
+     - 1, 256
+     - ``clk_core``
+     - the words read, link l in bits 64l+63 to 64l
+   * - ``realign_req``, ``realign_ack``
+     - in, out
+     - 1, 1
+     - ``clk_core``
+     - four-phase realignment handshake
+   * - ``reg_req``, ``reg_write``, ``reg_addr[5:0]``, ``reg_wdata[31:0]``
+     - in
+     -
+     - ``clk_core``
+     - register bus request (word address)
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     -
+     - ``clk_core``
+     - register bus response
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     -
+     - test clock
+     - scan
+
+``link_status`` of link l, bits 32l+31 to 32l:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``marker_event``
+     - event number of the orbit-marker header on which the link aligned
+   * - 27:16
+     - ``marker_crossing``
+     - crossing number of that header
+   * - 28
+     - ``locked``
+     - block lock
+   * - 29
+     - ``aligned``
+     - the link aligned on a marker and is writing events
+   * - 30
+     - ``fault``
+     - lock lost, event number mismatch or overflow since the last realignment
+   * - 31
+     - ``rx_reset``
+     - the quad's rx reset, or the core reset, is asserted
+
+``marker_event`` and ``marker_crossing`` are meaningful only while ``aligned`` is
+high, and hold still while it is.
+
+Partition timing at the port, in ``clk_core`` edges: ``read_issue`` captured at
+edge n gives ``word_valid`` and ``word_data`` after edge n+2, and reduces
+``link_words`` after edge n+2. ``word_valid`` stays low for a ``read_issue`` that
+meets an empty buffer, a realignment or a reset; the top counts that step as
+lost. ``reg_req`` captured at edge n gives ``reg_ack`` and ``reg_rdata`` after
+edge n+1, for one cycle. Requests are at most one in two cycles.
+
+Realignment handshake: the top raises ``realign_req`` and holds it. The partition
+stops every write, clears both pointers of all four buffers, and raises
+``realign_ack`` once the write sides have confirmed and the read side sees empty
+pointers. The top drops ``realign_req`` only after all four acknowledgements are
+high, and raises it again only after all four are low. Links arm for the next
+orbit marker when they see ``realign_req`` fall.
+
+Link format
+-----------
+
+A link carries 66-bit blocks, one per ``rx_clk`` cycle, at an unknown bit offset
+within ``rx_data``. Within a block, bit 0 is received first. Bits 1:0 are the
+sync header and bits 65:2 the payload P[63:0] (P[i] is block bit i+2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sync header
+     - Bit 0
+     - Bit 1
+   * - data
+     - 0
+     - 1
+   * - control
+     - 1
+     - 0
+
+Any other header is invalid. The payload of every block is scrambled with the
+self-synchronizing scrambler x^58 + x^39 + 1, in order of reception and
+continuous across blocks; the sync headers are not scrambled. The descrambler
+gives p(n) = s(n) xor s(n-39) xor s(n-58), where s is the received payload
+bit stream.
+
+Control blocks, after descrambling, carry their type in P[7:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Block
+     - Fields
+   * - 0x78
+     - event header
+     - event number P[23:8], crossing number P[35:24], orbit marker P[36]; other bits 0
+   * - 0x87
+     - event trailer
+     - CRC-32 P[39:8]; other bits 0
+   * - 0x1E
+     - idle
+     - all other bits 0
+
+An event on one link is 60 blocks: the header, 56 data blocks (eta steps 0 to
+55), the trailer and two idle blocks. Link 4p+l carries sector 4p+l. A data
+block's payload is the sector word of its step, four 16-bit towers, tower t in
+P[16t+15:16t]. Event numbers count up by one per event, modulo 2^16, and crossing
+numbers by six, modulo the orbit length (the ORBIT_LENGTH register). The orbit
+marker is set in the header of the event at crossing 0.
+
+The CRC-32 is the Ethernet CRC (polynomial 0x04C11DB7, reflected, preset to all
+ones, final inversion) over the 448 bytes of the 56 payload words, byte b of word
+k being P[8b+7:8b], bytes in increasing b and words in increasing k.
+
+Receiver behaviour
+------------------
+
+- Block lock searches the 66 bit offsets. While unlocked, each invalid sync header
+  moves the offset by one bit, and 64 valid headers in a row give lock. While
+  locked, 16 invalid headers within one window of 64 blocks drop lock, count a
+  slip and restart the search.
+- A link that sees ``realign_req`` fall is armed, locked or not. An armed, locked link
+  aligns on the first intact header (control sync, type 0x78) with the orbit
+  marker set, recording its event and crossing numbers.
+- An aligned link frames by count: a header every 60 blocks. It writes exactly the
+  56 payload words that follow each header position, whatever their sync headers,
+  and compares the trailer with its own CRC-32. A damaged header (not control
+  sync with type 0x78) is counted in HEADER_ERRORS and the event is still
+  written. An intact header whose event number is not the previous one plus one
+  sets ``fault`` (event number mismatch). So do loss of lock and a write into a
+  full buffer (overflow). A faulted link stops writing until the next
+  realignment.
+- In PRBS mode (PART_CONTROL.PRBS_MODE) the links of the partition carry PRBS-31
+  (x^31 + x^28 + 1) in the descrambled payload of every block, continuous across
+  blocks. The checker predicts each bit from the bits received 28 and 31 bits
+  before it, and counts each block with a wrong bit or a non-data sync header in
+  PRBS_ERRORS. Nothing is written and the links do not align.
+
+Alignment and slots
+-------------------
+
+After the core reset, on ``CONTROL.FORCE_REALIGN``, on any link ``fault``, on any
+``rx_reset`` and on a lost step, the alignment controller drops the event in
+progress and realigns all 16 links through the handshake above. Once every link
+reports ``aligned`` with the same ``marker_event``, it issues steps, one per cycle
+at most, each when every link holds a word that no issued step has claimed. If
+the marker event numbers differ, it realigns again.
+
+The bank array holds two events (slots). An event is written only into a free
+slot. While the next event has no free slot, the controller waits. If no slot is
+free when the fullest buffer holds 60 words, it skips the event: its 56 steps are
+issued and discarded, and SKIP_COUNT counts it. An event becomes readable once
+the data of its step 55 has returned from all four partitions. Events are read
+out in the order in which they arrived. An event that lost any step is dropped,
+counted in DROP_COUNT, and never appears at the ring port.
+
+The crossing number of each event is the marker's crossing number plus six for
+each event issued or skipped since, modulo ORBIT_LENGTH. The local crossing
+counter (restarted by ``crossing_zero``, 28 core cycles a crossing) is only
+recorded for checking.
+
+Ring read port
+--------------
+
+A readable event is sent as 112 beats: step 0 half 0, step 0 half 1, step 1 half
+0, and so on to step 55 half 1 (``ring_last``). Beat (e, h) carries sector 8h+j of
+step e in ``ring_data[64j+63:64j]``. A beat moves in a cycle in which
+``ring_valid`` and ``ring_ready`` are both high. Once ``ring_valid`` is high, it
+and every ``ring_*`` output hold until the beat moves. With ``ring_ready`` held
+high, the 112 beats of an event leave in 112 consecutive cycles. ``ring_ready``
+may be held low for any time. Back-pressure never costs alignment: events that
+find no free slot are skipped, and ``ring_crossing`` shows the gap.
+
+Latency: from the ``rx_clk`` edge that captures an event's last payload word on
+the latest link to the first ``ring_valid`` of that event, with ``ring_ready``
+high and a slot free, at most 24 core cycles.
+
+AHB-Lite slave
+--------------
+
+The slave follows the AHB-Lite address and data phases (DMA Controller: from
+AMBA-AHB to Transfer Control Descriptors, section 2.1). A transfer starts in an
+address phase with ``hsel``, ``hready`` and ``htrans[1]`` high. Only 32-bit
+transfers (``hsize`` = 2) to word-aligned addresses are supported.
+
+- Every transfer has at least one wait state. Registers of the hclk domain
+  complete in the second data-phase cycle. Core registers complete within 12
+  data-phase cycles.
+- An ERROR response is two cycles: ``hresp`` high with ``hreadyout`` low, then both
+  high. It is given for an unmapped address, a size other than 32 bits, an
+  unaligned address, and a core register access while the core is in reset.
+- ``hwdata`` is taken in the first data-phase cycle. Writes to read-only
+  registers are ignored with an OKAY response.
+- Transfers are performed one at a time in the order of their address phases.
+
+While ``core_rst_n`` is low, the BRIDGE_STATUS.CORE_IN_RESET bit rises within
+three hclk cycles, and stays high until four hclk cycles after ``core_rst_n``
+rises. A core register access that is waiting when the bit rises, or starts while
+it is high, ends with ERROR and is never performed, even after the reset. An
+access that the core performed before its reset ends with OKAY if its
+acknowledgement reaches the slave before the bit rises. While ``hresetn`` is
+low, ``hreadyout`` is high and ``hresp`` low. An access that was in flight in the
+core when ``hresetn`` fell is completed there and its result discarded.
+
+Register map
+------------
+
+Byte addresses. RW registers reset to the value given. RO counters count modulo
+2^16 or 2^32 and are never cleared except by reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO (hclk)
+     - 0x47435449
+     -
+   * - 0x0004
+     - BRIDGE_STATUS
+     - RO (hclk)
+     - 0
+     - bit 0 CORE_IN_RESET
+   * - 0x0010
+     - CONTROL
+     - RW
+     - 0x1
+     - bit 0 ENABLE (the controller aligns and issues), bit 4 FORCE_REALIGN (write 1, reads 0)
+   * - 0x0014
+     - ORBIT_LENGTH
+     - RW
+     - 3564
+     - bits 11:0, crossings per orbit, a multiple of 6 and at least 12
+   * - 0x0018
+     - STATUS
+     - RO
+     - 0
+     - bit 0 RUNNING, bit 1 REALIGNING, bits 31:16 aligned flag of each link
+   * - 0x001C
+     - SCRATCH
+     - RW
+     - 0
+     - bits 31:0
+   * - 0x0020
+     - EVENT_COUNT
+     - RO
+     - 0
+     - events made readable, 32 bits
+   * - 0x0024
+     - SKIP_COUNT
+     - RO
+     - 0
+     - events skipped, 32 bits
+   * - 0x0028
+     - DROP_COUNT
+     - RO
+     - 0
+     - events dropped, 32 bits
+   * - 0x002C
+     - REALIGN_COUNT
+     - RO
+     - 0
+     - realignments started, 32 bits
+   * - 0x0030
+     - CROSSING
+     - RO
+     - 0
+     - bits 11:0 local crossing counter
+   * - 0x0034
+     - ALIGN_INFO
+     - RO
+     - 0
+     - bits 11:0 marker crossing number of the last alignment, bits 27:16 local crossing counter at that moment
+   * - 0x0038
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - bit 0 ALIGNED, bit 1 REALIGN, bit 2 SKIP, bit 3 DROP
+   * - 0x003C
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - bits 3:0, as IRQ_STATUS
+   * - 0x0040
+     - MARKER_EVENT
+     - RO
+     - 0
+     - bits 15:0 event number of the last marker event aligned on
+   * - 0x1000 + 0x100p
+     - PART_CONTROL
+     - RW
+     - 0
+     - bit 0 PRBS_MODE for partition p
+   * - 0x1004 + 0x100p
+     - PART_STATUS
+     - RO
+     - 0
+     - bit 0 RX_IN_RESET, bit 1 STALE, bits 7:4 locked, bits 11:8 aligned, bits 15:12 fault, one bit per link
+   * - 0x1010 + 0x100p + 0x10l
+     - LINK_STATUS
+     - RO
+     - 0
+     - bit 0 LOCKED, bit 1 ALIGNED, bit 2 FAULT, bit 3 STALE, bit 4 OVERFLOW, bit 5 EVENT_MISMATCH, bit 6 LOCK_LOST
+   * - 0x1014 + 0x100p + 0x10l
+     - LINK_ERRORS
+     - RO
+     - 0
+     - bits 15:0 CRC_ERRORS, bits 31:16 HEADER_ERRORS
+   * - 0x1018 + 0x100p + 0x10l
+     - LINK_PRBS
+     - RO
+     - 0
+     - bits 15:0 PRBS_ERRORS, bits 31:16 SLIP_COUNT
+   * - 0x101C + 0x100p + 0x10l
+     - LINK_EVENTS
+     - RO
+     - 0
+     - bits 15:0 events framed, bits 31:16 BLOCK_ERRORS (invalid sync headers while locked)
+
+Link l of partition p (l = 0 to 3) is global link 4p+l, so link 5 has its
+registers at 0x1120 to 0x112C. The link registers are core-side copies of
+counters that run on ``rx_clk``, refreshed about every 16 core cycles. A copy
+that has not been refreshed for 256 core cycles, or whose quad is in reset, reads
+with STALE set and its last values. A read never waits on ``rx_clk``. The
+OVERFLOW, EVENT_MISMATCH and LOCK_LOST bits are sticky until the next
+realignment. A write to SCRATCH and a read of it meet only in order: the bus
+performs one transfer at a time.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What the ports do
+   * - ``rx_rst_n_N``
+     - the four receivers of quad N (lock, framing, counters) and both pointers of their buffers
+     - ``link_words`` of those links reads 0 and ``rx_reset`` is set within three core cycles; the controller drops the event in progress (DROP_COUNT) and realigns all 16 links; the link registers read STALE; no word written after the reset, or read after the core has seen it, reaches the ring port
+   * - ``core_rst_n``
+     - every read and write pointer, the alignment controller, the slot state, the counters, the registers and the ring read port
+     - ``ring_valid`` falls at the next ``clk_core`` edge; AHB core accesses end with ERROR; after release the links wait for the next orbit marker
+   * - ``hresetn``
+     - the AHB slave and its half of the register handshake
+     - ``hreadyout`` high; an access in flight in the core completes there and is discarded
+
+No port accepts a transfer while the logic behind it is in reset: ``rx_data`` is
+ignored, ``read_issue`` and ``reg_req`` get no answer, ``ring_valid`` is low, and
+the AHB slave takes no address phase until its reset has ended.
+
+Test ports
+----------
+
+``test_mode`` high bypasses the reset synchronizers and makes clock gates follow
+``scan_en``. ``scan_en`` high shifts the chains from ``scan_in`` to ``scan_out``,
+one bit per test clock. Each chain lies in one clock tree and holds at most 500
+flops.

@@ -1,0 +1,386 @@
+Guillemot-CTI specification
+===========================
+
+Guillemot-CTI is the link input stage of one of six time-multiplexed Level-1
+calorimeter trigger processors. It receives 16 serial links from four PHY quads,
+checks and aligns them, stores each event in a ring-ordered bank array, and hands
+it to the cluster finder over a 512-bit valid/ready port. Every sixth bunch
+crossing brings one event, so the block takes one event per 168 core cycles and
+reads it out in 112. It is built on ASAP7 with OpenROAD-flow-scripts and our own
+Tcl hooks, from Verilog RTL.
+
+What is seen at the pins and registers is specified in the interface note;
+this document gives the structure behind it and derives
+its sizes and margins.
+
+Levels and names
+----------------
+
+We harden one partition and instantiate it four times at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - Partition
+     - ``link_partition``
+     - ``u_partition_0`` to ``u_partition_3``
+     - 20,000
+     - 4 x fakeregfile_64x64 (deskew buffers)
+   * - Top
+     - ``guillemot_cti``
+     - one
+     - 18,000 to 20,000 (the requirement's estimate is 16,000)
+     - 16 x fakeregfile_128x64 (ring banks)
+
+The sizing parameter is ``LINKS_PER_PARTITION``. We build 4, the planned value.
+The first synthesis of each level records its cell count in the run table, and
+the choice is kept there. A 3-link partition would stretch the event period to
+eight crossings (224 core cycles) and need a gearbox, and we build it only if 3
+lands clearly nearer 20,000 cells than 4.
+
+Modes are ``func`` and ``shift``. SDC clock names are ``clk_core``, ``rx_clk``
+(partition) or ``rx_clk_0`` to ``rx_clk_3`` (top), and ``hclk``. In ``shift``
+every clock port carries one 200 MHz test clock under the same names.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - ``clk_core``
+     - 0.891 ns
+     - chip synthesizer
+     - read side of the deskew buffers, top datapath, banks, registers
+   * - ``rx_clk_N``
+     - 2.495 ns
+     - PHY quad N, phase unknown
+     - receivers and write side of the deskew buffers in partition N
+   * - ``hclk``
+     - 4.0 ns
+     - fabric
+     - AHB-Lite slave
+   * - test clock
+     - 5.0 ns
+     - tester, on every clock port
+     - every flop, in ``shift``
+
+All three kinds are asynchronous to each other in the design. Every crossing is
+one of the following, and each is bounded in the constraints by a maximum delay
+of one core period (0.891 ns) with its hold check cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - deskew write pointer
+     - ``rx_clk`` to ``clk_core``
+     - Gray code, two flops, then a binary register
+   * - deskew read pointer
+     - ``clk_core`` to ``rx_clk``
+     - Gray code, two flops
+   * - realignment request and acknowledge, PRBS mode
+     - both ways
+     - level, two flops
+   * - link status fields, counter snapshots
+     - ``rx_clk`` to ``clk_core``
+     - held data, qualified by a synchronized level or toggle
+   * - register request and acknowledge
+     - ``hclk`` to ``clk_core`` and back
+     - four-phase level handshake, two flops each way, address and data held
+   * - reset flags
+     - each reset into the other domains
+     - asynchronous catch, then two flops of the receiving clock
+
+Resets
+------
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released through a two-stage reset synchronizer in each level that uses it. The
+RTL uses synchronous resets behind those synchronizers, because no ASAP7 scan
+flop has an asynchronous reset. In test mode the synchronizers are bypassed.
+
+A reset that must be seen by a domain that keeps running is never used there
+straight from its asynchronous catch. The catch is a reset synchronizer of the
+receiving clock whose reset input is the foreign reset, so it asserts at once
+and holds for at least two receiving cycles; two more flops of the receiving
+clock follow it before any logic reads it. This is how the core reset reaches the
+hclk side (CORE_IN_RESET) and the write sides, and how an rx reset reaches the
+read side of its partition.
+
+- rx reset of quad N. Its receivers lose lock and clear their write pointers. The
+  read side of the partition sees the flag within three core cycles, masks
+  ``link_words`` to 0, clears the read pointers, stops answering ``read_issue``
+  and sets ``rx_reset`` in ``link_status``. The mask is released only after the
+  reset has ended and the synchronized write pointer reads 0, so no pointer jump
+  is ever read as data. The write pointer passes two synchronizer flops and a
+  binary register before it is used, one stage more than the flag, so the mask is
+  always in place before a jump could arrive. The controller drops the event in
+  progress and realigns.
+- core reset. All read and write pointers, the alignment controller, the slot
+  state, the counters and the ring port clear. The write sides see it through
+  their own flags and disarm; after release they wait for the realignment
+  handshake and the next orbit marker.
+- hclk reset. The AHB slave and its half of the register handshake clear. Its
+  acknowledge synchronizer resets to "acknowledge high", so a new request starts
+  only once the core's acknowledge is seen low. An access in flight in the core
+  completes there, and its result is discarded.
+- AHB during core reset. The CORE_IN_RESET flag rises within three hclk cycles
+  and falls four hclk cycles after release. A waiting access then ends with
+  ERROR, and new core accesses get ERROR. The core side of the request
+  synchronizer resets to "request already seen", so a request pending across a
+  core reset is never performed.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Data path
+---------
+
+Per link, in the partition, on ``rx_clk``:
+
+1. Capture. A falling-edge register takes the 66 bits of the link at the west
+   edge. The PHY launches data with the clock at its own pins, and our rx tree
+   delays the register clock by up to 350 ps. A rising-edge register would then
+   capture up to 200 ps after the data may change. The falling edge sits half a
+   period (1.25 ns) later, which leaves at least 0.25 ns of setup after the 1.0 ns
+   valid time and about 1 ns of hold, whatever the insertion.
+2. R0. The rising-edge input register, half a cycle after the capture.
+3. R1. Block lock (66-bit window of R0 and the word before it, at one of 66
+   offsets), descrambling with the previous block's last 58 payload bits, block
+   type decode and framing. The stage ends in the write request register
+   (payload, 6-bit address, enable).
+4. R2. Write into the deskew buffer on the gated ``rx_clk``, and update of the
+   Gray write pointer (6 address bits and a wrap bit) on the same edge. The
+   CRC-32 (64 bits a cycle) and the PRBS-31 check run beside R2 on copies of the
+   payload, in registers gated while idle.
+
+One event on a link is 60 blocks (six crossings): header, 56 data blocks,
+trailer, two idles. Only the 56 payload words are written. Once aligned, a link
+frames by count and writes exactly 56 words per event even when a header or
+trailer is damaged, and checks each header's event number. The framing rules are
+in the interface note.
+
+Read side, in the partition, on ``clk_core``:
+
+5. The write pointer crosses in two flops and is converted into a binary register.
+   Full and empty use the wrap-bit compare of the pointers (Design and
+   Verification of an On-Chip-Bus DMA Controller Chip, section 2.2.2): equal
+   pointers are empty, equal address bits with different wrap bits are full. Each
+   link reports its word count in ``link_words`` from a port register.
+6. The partition registers ``read_issue`` at its port. If all four buffers hold a
+   word and no reset or realignment is active, it reads them at the read pointers
+   (one gated ``rclk`` for the four macros) and advances the pointers. The 256
+   bits leave from the ``word_data`` output register two edges after the port
+   register, with ``word_valid``. Otherwise ``word_valid`` stays low and nothing
+   advances.
+
+Top, on ``clk_core``:
+
+7. The alignment controller takes ``link_words`` and ``link_status`` into port
+   registers. It issues a step when every link holds a word that no issued step
+   has claimed. The round trip from an issue to its effect on ``link_words`` at
+   the controller is five cycles, so it counts the issues of the last four cycles
+   as claimed and can issue on consecutive cycles.
+8. Each issue carries a tag (step, slot, write or skip) down a four-stage delay
+   line that meets the returned words at the 1,024-bit step input register.
+9. Write rotator in two registered stages: rotate by e mod 4 words, then by
+   4 x (e div 4 mod 4) words, two mux levels each. The second stage is the bank
+   write register. Sector s of step e goes to bank (s + e) mod 16 at address
+   {slot, e}.
+10. Slots are FREE, WRITING, FULL or READING. A slot becomes FULL when step 55
+    has returned from all four partitions; a step that returns without
+    ``word_valid`` from any partition drops the event and starts a realignment.
+11. The ring reader takes FULL slots in order. It reads all 16 banks once per
+    ring at {slot, e}, captures the 1,024 bits, rotates them back by e and sends
+    half 0 and then half 1 into a two-entry buffer at the east edge. The
+    ``ring_*`` outputs are taken from the buffer's entries by a two-way select, so
+    ``ring_ready`` reaches only the buffer's pointer and valid flops. The reader
+    pipeline holds, by a registered stall, when the buffer could overflow; a
+    held bank keeps its read data, because its gated ``rclk`` has no edge. The
+    slot is FREE once its last ring is captured.
+
+Every beat carries the event's crossing number. The controller takes the marker
+header's crossing number at alignment and adds six, modulo ORBIT_LENGTH, for each
+event issued or skipped, and stores it with the slot. A counter sampled at issue
+time would misnumber an event that waited in the deskew buffers for a slot.
+``crossing_zero`` restarts the local crossing counter (28 core cycles a crossing,
+ORBIT_LENGTH crossings an orbit), which is recorded in ALIGN_INFO at each
+alignment and read in CROSSING.
+
+Realignment
+-----------
+
+Realignment flushes every link, healthy ones included. Without that, a link that
+left alignment in event N-1 would restart at marker event N while the other 15
+still hold the last words of N-1, and every later event would mix two events
+without any check noticing. The controller therefore raises ``realign_req`` to
+all four partitions; each stops its writes, clears both pointers of every buffer
+and acknowledges once its write sides have confirmed and the read side sees the
+cleared pointers. Only after all four acknowledge does the controller release the
+request, and the links arm for the next marker together. A link that misses the
+marker by its arming delay simply waits an orbit; the others overflow and the
+controller realigns again.
+
+The event in progress is dropped on a realignment. Events already FULL are still
+delivered.
+
+Register path
+-------------
+
+The hclk domain holds the AHB-Lite slave (DMA Controller: from AMBA-AHB to
+Transfer Control Descriptors, section 2.1), the ID and BRIDGE_STATUS registers
+and the hclk half of the register handshake. A core register access raises a
+request level with its address and data held; the core side performs it on the
+synchronized rising edge, answers with an acknowledge level and holds the read
+data; the slave completes on the synchronized acknowledge and drops the request;
+the core drops the acknowledge when it sees the request fall. Partition registers
+are reached from the core register file over the registered ``reg_*`` bus, one
+access in flight.
+
+Counters that live on ``rx_clk`` are copied into core-side shadows by a
+free-running snapshot handshake in each partition, so an AHB read never waits on
+``rx_clk``. A shadow older than 256 core cycles, or of a quad in reset, reads as
+stale.
+
+Latency budget
+--------------
+
+From the ``rx_clk`` edge that captures an event's last payload word on the latest
+link to the first ``ring_valid`` of that event, with ``ring_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - R0 to R2 (two rx cycles)
+     - 5.6
+   * - Pointer synchronizer and binary register, worst phase
+     - 3
+   * - ``link_words`` port register, top input register
+     - 2
+   * - Controller issue
+     - 1
+   * - Partition port register, buffer read, ``word_data`` register
+     - 3
+   * - Step input register (step 55 seen from all four)
+     - 1
+   * - Reader start, bank address
+     - 1
+   * - Bank read
+     - 1
+   * - Capture
+     - 1
+   * - Rotate into the output buffer
+     - 1
+   * - Total
+     - 19.6
+
+The requirement is 24. Waiting for step 55 to return before the read starts
+costs four cycles against issuing-time start, and it is what keeps a word that an
+rx reset cleared from reaching the ring port. The testbench measures the figure.
+
+Deskew sizing
+-------------
+
+120 ns of skew is 48.1 rx cycles. The earliest link then holds at most 48 words
+when the latest one lands its first, plus about three in the synchronizer and
+issue loop, against 64 entries. A stalled read port costs an event slot first
+(56 idle cycles per event at full rate) and then deskew room up to the skip
+threshold of 60 words. Beyond that whole events are skipped on all links
+together, so overflow can only come from a link fault or a frequency offset, and
+it realigns.
+
+Throughput
+----------
+
+A link delivers one event per 60 rx cycles, 168 core cycles. Issuing takes 56 of
+them and reading 112, so both sides keep up with a margin of 112 and 56 cycles per
+event. The two slots let one event be written while the other is read.
+
+Floorplan
+---------
+
+A partition is a 1:2 rectangle standing with its long side on the west edge. Its
+four macros take 4 x 8.36 x 28.0 = 936 um2; with about 20,000 cells at an average
+of 0.25 um2 (scan flops included) the cells take about 5,000 um2, so at 54%
+utilization the core is about (5,000 + 936) / 0.54 = 11,000 um2, a core of about
+74 by 148 um. The exact outline follows from the first synthesis. The four links
+run as bands from south to north, each a quarter of the height. In each band the
+PHY pins and capture registers sit at the west edge, the receiver in the west
+half, and the deskew buffer mirrored so that its pins face east toward the read
+side. The macros block M1 to M4, and only M2 and M4 run east-west, so the buffers
+stand in two staggered columns: links 0 and 2 in the western one, links 1 and 3
+about 12 um further east. Each column is open over half its height, and a band's
+write bus passes its macro through the neighbouring band's open height. The read
+side and the ``word_data`` registers sit east of the macros, by the east-edge
+pins. The partition routes on M1 to M5 and has its supply pins on M5.
+
+The top is an L with the control processor tile in its north-east quarter. The
+partitions stack along the west edge, partition 0 at the south, 5 um in from the
+die edge so that a strip of rows holds the buffers of the west-edge ports, with
+10 um channels between them and toward the tile. The top's own logic fills the
+south-east quarter in data-flow order from west to east: step input registers,
+write rotator, the 16 banks as a 4 by 4 array whose pin edges face logic channels
+of 10 to 12 um, read rotator, and the ring output buffer at the east edge. Buses
+from partitions 2 and 3 run south over the partitions on M6 and M7. AHB logic
+sits at the notch edge and the crossing counter at the south edge. The top routes
+on M1 to M7.
+
+Clock structure
+---------------
+
+``clk_core`` enters at the notch's inner corner. Each partition builds its own
+``clk_core`` and ``rx_clk`` trees, and the top balances its registers to the
+partitions' insertion. Macro clock pins are taken off the macro tree and hung on
+the register tree: every ``wclk`` on the branch of the registers that write it,
+every ``rclk`` on the branch of the registers that capture its data, one level
+above their leaves, so that a macro is clocked 40 to 50 ps ahead of the flops that
+feed it. Each macro clock is gated by its port's enable: at the top all 16 bank
+write clocks by one gate and all 16 read clocks by another, in a partition each
+buffer's write clock by its own gate and the four read clocks by one. The kit's
+Liberty charges 1.345 pJ per clock edge, about 3 mW per pin at 1.122 GHz.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable
+tied to ``scan_en``. Besides the macro clocks they hold the rotator and bank write
+registers, the read capture register and the CRC and PRBS state when idle.
+
+Power grid
+----------
+
+Of the 3% static drop per rail, the partitions take 0.7% and the top 2.3%,
+because the two add and the top carries the banks and the long path from the
+bumps. Macro power is 2.0 mW per bank and 1.0 mW per deskew buffer. Partitions
+have a mesh on M1 to M5 with M5 supply pins. The top adds M6 and M7 and a mesh to
+M9 fed at a bump array. SLVT is held under 32% of cells at each level.
+
+Test
+----
+
+Full scan with ASAP7 SDFH flops (SDFL for the falling-edge capture registers),
+swapped and stitched by our own odb scripts. Each chain stays in one clock tree
+and holds at most 500 flops. A partition has eight chains and the top sixteen of
+its own, on ``scan_in``/``scan_out``. No chain ends on the first stage of a
+synchronizer. Reset synchronizers and the asynchronous catch flops are not
+scanned.
+
+Verification
+------------
+
+The reference model is cycle-free: it takes the
+blocks sent on each link and produces the beats that the ring port must deliver,
+with their crossing numbers, and the counts of skipped and dropped events. The
+self-checking top-level testbench drives 16 link transmitters (scrambler,
+framing, CRC, bit offsets, skew up to 120 ns, error injection), a cluster-finder
+sink with random ``ring_ready``, and an AHB master. Its runs are listed with the tests.
