@@ -19,7 +19,23 @@ module reset_sync (
         end
     end
 
-    // Scan bypass
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // SCAN BYPASS
+    // The select is built from fixed cells: a mapped mux keeps the consensus
+    // term of the two data inputs, and the raw reset then reaches every
+    // register in functional mode, where case analysis cannot cut it.
+    wire functional_mode;
+
+    INVx1_ASAP7_75t_R u_mode_inverter (
+        .A(test_mode),
+        .Y(functional_mode)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1(test_mode),
+        .A2(rst_n_in),
+        .B1(functional_mode),
+        .B2(stage2),
+        .Y(rst_n_out)
+    );
 
 endmodule
