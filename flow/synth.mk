@@ -1,0 +1,69 @@
+# SYNTHESIS
+# Included by the root Makefile after tools/tools.mk, which holds the
+# synthesis command. Each netlist depends on a stamp holding the sha256 of its
+# inputs, so it is rebuilt when their content changes, never for a new date.
+SYNTH_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR     ?= $(abspath $(SYNTH_MK_DIR)/..)
+BUILD_DIR    ?= $(REPO_DIR)/build
+
+define synth_stamp
+mkdir -p $(dir $@)
+sha256sum $(1) > $@.tmp && (cmp -s $@.tmp $@ || mv $@.tmp $@); rm -f $@.tmp
+endef
+
+SYNTH_TOOL_FILES = $(REPO_DIR)/tools/tools.mk $(REPO_DIR)/tools/synth.tcl $(SYNTH_MK_DIR)/synth.mk
+COMMON_RTL = $(sort $(wildcard rtl/common/*.v))
+
+# Synthesis reads the functional mode. The layout reads flow.sdc, which
+# leaves the test pins free.
+
+# PARTITION
+PARTITION_TOP        = link_partition
+PARTITION_SYNTH_DIR  = $(BUILD_DIR)/link_partition/synth
+PARTITION_SYNTH_SDC  = constraints/link_partition/func.sdc
+PARTITION_RTL        = $(COMMON_RTL) $(sort $(wildcard rtl/partition/*.v))
+PARTITION_MACROS     = fakeregfile_64x64
+PARTITION_BLACKBOXES =
+PARTITION_PARAMETERS =
+
+$(BUILD_DIR)/link_partition/synth.sha: FORCE
+	$(call synth_stamp,$(PARTITION_RTL) $(wildcard constraints/link_partition/*.sdc) $(SYNTH_TOOL_FILES))
+
+$(PARTITION_SYNTH_DIR)/link_partition.v: $(BUILD_DIR)/link_partition/synth.sha
+	$(call synthesize,PARTITION)
+
+.PHONY: synth-partition
+synth-partition: $(PARTITION_SYNTH_DIR)/link_partition.v
+
+# Three links a partition, for the cell count that decides between three and
+# four. It lacks the gearbox that three links would need.
+THREE_LINKS_TOP        = link_partition
+THREE_LINKS_SYNTH_DIR  = $(BUILD_DIR)/link_partition/synth_three_links
+THREE_LINKS_SYNTH_SDC  = $(PARTITION_SYNTH_SDC)
+THREE_LINKS_RTL        = $(PARTITION_RTL)
+THREE_LINKS_MACROS     = $(PARTITION_MACROS)
+THREE_LINKS_BLACKBOXES =
+THREE_LINKS_PARAMETERS = LINKS_PER_PARTITION=3
+
+.PHONY: synth-partition-three-links
+synth-partition-three-links:
+	$(call synthesize,THREE_LINKS)
+
+# TOP
+# The partitions are black boxes here. Their own netlists are built above.
+TOP_TOP        = guillemot_cti
+TOP_SYNTH_DIR  = $(BUILD_DIR)/guillemot_cti/synth
+TOP_SYNTH_SDC  = constraints/guillemot_cti/func.sdc
+TOP_RTL        = $(COMMON_RTL) $(sort $(wildcard rtl/partition/*.v)) $(sort $(wildcard rtl/top/*.v))
+TOP_MACROS     = fakeregfile_128x64
+TOP_BLACKBOXES = link_partition
+TOP_PARAMETERS =
+
+$(BUILD_DIR)/guillemot_cti/synth.sha: FORCE
+	$(call synth_stamp,$(TOP_RTL) $(wildcard constraints/guillemot_cti/*.sdc) $(SYNTH_TOOL_FILES))
+
+$(TOP_SYNTH_DIR)/guillemot_cti.v: $(BUILD_DIR)/guillemot_cti/synth.sha
+	$(call synthesize,TOP)
+
+.PHONY: synth-top
+synth-top: $(TOP_SYNTH_DIR)/guillemot_cti.v
