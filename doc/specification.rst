@@ -235,6 +235,36 @@ controller realigns again.
 The event in progress is dropped on a realignment. Events already FULL are still
 delivered.
 
+The protocol models fixed the following rules of the handshake. Each was found
+as a counterexample, and each is a testbench case.
+
+- The read side clears its read pointers as soon as it sees ``realign_req``
+  rise; its acknowledge waits for empty pointers.
+- A write side raises its confirm once it has stopped writing and cleared its
+  write pointer, and drops it when it sees the request fall. The read side
+  acknowledges only on a confirm that it has seen low since its last
+  acknowledge or reset, and only when every synchronized write pointer reads 0.
+- ``realign_ack`` falls only after the request has fallen and every confirm has
+  been seen low. Otherwise the controller could raise the next request before a
+  write side had seen the last one fall, and that link would never arm.
+- A core reset clears the write side's request synchronizer from its
+  asynchronous catch, and the read side's confirm synchronizer resets to
+  "confirm high". Otherwise a short core reset leaves a stale confirm that
+  acknowledges a request under which the write side then disarms, and the
+  handshake deadlocks.
+- The ``aligned`` and marker fields of ``link_status`` are qualified by the
+  confirm: a link reports aligned only after it has aligned under the latest
+  released request, so the controller never aligns on a marker from before the
+  realignment.
+- The controller keeps a realignment cause (an rx reset or a fault) that comes
+  while it waits for the acknowledges to fall, and realigns again once they
+  are low.
+- Tags still in the delay line when a realignment starts become discards, so a
+  late return never writes into a slot that a later event has claimed.
+- A skip is decided with the fullest buffer at 60 words. The first read of the
+  skipped event follows about five core cycles later, in which a link writes at
+  most two words, so the four free entries are enough.
+
 Register path
 -------------
 
