@@ -155,7 +155,22 @@ module align_controller (
     assign running = in_run;
     assign realigning = (state == REQUEST) | (state == RELEASE) | in_wait;
 
-    wire wait_fail = in_wait & (cause | (all_aligned & ~markers_equal));
+    // A cause that comes and goes while the acknowledges fall would be lost,
+    // and the quad that was reset would never arm, so it is kept for one
+    // more realignment.
+    reg missed_cause;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            missed_cause <= 1'b0;
+        end else if (state == RELEASE) begin
+            missed_cause <= missed_cause | cause;
+        end else if (!in_wait) begin
+            missed_cause <= 1'b0;
+        end
+    end
+
+    wire wait_fail = in_wait & (cause | missed_cause | (all_aligned & ~markers_equal));
     wire align_now = in_wait & ~wait_fail & aligned_ok;
     wire issue_now = in_run & event_open & available & ~abort;
     wire open_event = in_run & ~event_open & ~abort;
