@@ -16,6 +16,7 @@ module deskew_read #(
     output wire [5:0]          read_address,
     output reg  [6:0]          read_gray,
     output reg                 realign_request,
+    output wire [LINKS-1:0]    realign_released,  // aligned and marker may be shown
     output reg  [7*LINKS-1:0]  link_words,
     output reg                 word_valid,
     output reg  [64*LINKS-1:0] word_data,
@@ -59,13 +60,25 @@ module deskew_read #(
     reg [7*LINKS-1:0] write_binary;
 
     sync_2ff #(
-        .WIDTH(8 * LINKS),
+        .WIDTH(7 * LINKS),
         .RESET_VALUE(1'b0)
     ) u_write_sync (
         .clk(clk),
         .rst_n(rst_n),
-        .d({realign_confirm, write_gray}),
-        .q({confirm_sync, write_gray_sync})
+        .d(write_gray),
+        .q(write_gray_sync)
+    );
+
+    // Resets to confirm high, so that a confirm left over from before a core
+    // reset must be seen low before it can acknowledge.
+    sync_2ff #(
+        .WIDTH(LINKS),
+        .RESET_VALUE(1'b1)
+    ) u_confirm_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .d(realign_confirm),
+        .q(confirm_sync)
     );
 
     integer l;
@@ -161,13 +174,48 @@ module deskew_read #(
     end
 
     // REALIGNMENT ACKNOWLEDGE
+    // Only a confirm seen low since the last acknowledge counts. The
+    // acknowledge falls only once every confirm is low again, so the next
+    // request cannot start before each write side has seen this one fall.
+    reg [LINKS-1:0] confirm_low;
+
+    wire acknowledge = ~realign_ack & realign_request & (&confirm_sync) & (&confirm_low) & (&write_zero)
+                       & (read_pointer == 7'd0) & ~(|link_mask) & ~rx_in_reset;
+    wire withdraw = realign_ack & ~realign_request & ~(|confirm_sync);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             realign_ack <= 1'b0;
+            confirm_low <= {LINKS{1'b0}};
         end else begin
-            realign_ack <= realign_request & (&confirm_sync) & (&write_zero) & (read_pointer == 7'd0)
-                           & ~(|link_mask) & ~rx_in_reset;
+            realign_ack <= acknowledge | (realign_ack & ~withdraw);
+            if (acknowledge) begin
+                confirm_low <= {LINKS{1'b0}};
+            end else begin
+                confirm_low <= confirm_low | ~confirm_sync;
+            end
         end
     end
+
+    // STATUS RELEASE
+    // Aligned and marker of a link are hidden from the request rise until its
+    // confirm is seen low after the fall, so no status from before the
+    // realignment reaches the controller. After a core reset they stay hidden
+    // until the first request, because the confirm falls one rx edge before
+    // the reset flag clears aligned.
+    reg requested;
+    reg [LINKS-1:0] released;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            requested <= 1'b0;
+            released <= {LINKS{1'b0}};
+        end else begin
+            requested <= requested | realign_request;
+            released <= {LINKS{~realign_request}} & (released | (~confirm_sync & {LINKS{requested}}));
+        end
+    end
+
+    assign realign_released = released & {LINKS{~realign_request}};
 
 endmodule

@@ -34,6 +34,7 @@ module link_partition #(
     // RESETS
     wire rx_reset_n;
     wire core_reset_n;
+    wire core_caught_n;     // rx_clk side, asserts at once
     wire core_in_reset;     // rx_clk side
     wire rx_in_reset;       // clk_core side
 
@@ -51,12 +52,23 @@ module link_partition #(
         .rst_n_out(core_reset_n)
     );
 
-    reset_flag_sync u_core_reset_flag (
+    // The core reset flag is built here from its catch and two flops, because
+    // the catch itself also clears the realignment request synchronizer.
+    reset_sync u_core_reset_catch (
+        .clk(rx_clk),
+        .rst_n_in(core_rst_n),
+        .test_mode(test_mode),
+        .rst_n_out(core_caught_n)
+    );
+
+    sync_2ff #(
+        .WIDTH(1),
+        .RESET_VALUE(1'b1)
+    ) u_core_reset_flag (
         .clk(rx_clk),
         .rst_n(rx_reset_n),
-        .foreign_rst_n(core_rst_n),
-        .test_mode(test_mode),
-        .foreign_in_reset(core_in_reset)
+        .d(~core_caught_n),
+        .q(core_in_reset)
     );
 
     reset_flag_sync u_rx_reset_flag (
@@ -78,13 +90,30 @@ module link_partition #(
     wire [6:0] read_gray_rx;
 
     sync_2ff #(
-        .WIDTH(10),
+        .WIDTH(9),
         .RESET_VALUE(1'b0)
     ) u_rx_sync (
         .clk(rx_clk),
         .rst_n(rx_reset_n),
-        .d({read_gray, snapshot_request, prbs_mode, realign_request}),
-        .q({read_gray_rx, snapshot_request_rx, prbs_mode_rx, realign_rx})
+        .d({read_gray, snapshot_request, prbs_mode}),
+        .q({read_gray_rx, snapshot_request_rx, prbs_mode_rx})
+    );
+
+    // REALIGNMENT REQUEST
+    // Cleared straight from the core reset catch, two edges ahead of the flag,
+    // so a short core reset never leaves a request that the flag then disarms.
+    // The catch asserts asynchronously to these flops. A late sample is
+    // harmless because the flag stops the links two edges later.
+    wire realign_reset_n = rx_reset_n & core_caught_n;
+
+    sync_2ff #(
+        .WIDTH(1),
+        .RESET_VALUE(1'b0)
+    ) u_realign_sync (
+        .clk(rx_clk),
+        .rst_n(realign_reset_n),
+        .d(realign_request),
+        .q(realign_rx)
     );
 
     // SNAPSHOT ACKNOWLEDGE
@@ -111,6 +140,7 @@ module link_partition #(
     wire [LINKS-1:0] realign_confirm;
     wire [28*LINKS-1:0] marker;
     wire [102*LINKS-1:0] snapshot_hold;
+    wire [LINKS-1:0] realign_released;
     wire read_clk;
     wire read_enable;
     wire [5:0] read_address;
@@ -174,6 +204,7 @@ module link_partition #(
         .read_address(read_address),
         .read_gray(read_gray),
         .realign_request(realign_request),
+        .realign_released(realign_released),
         .link_words(link_words),
         .word_valid(word_valid),
         .word_data(word_data),
@@ -196,6 +227,7 @@ module link_partition #(
         .prbs_mode(prbs_mode),
         .locked(locked),
         .aligned(aligned),
+        .realign_released(realign_released),
         .fault(fault),
         .marker(marker),
         .link_status(link_status),

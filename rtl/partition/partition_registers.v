@@ -14,6 +14,7 @@ module partition_registers #(
     output reg                  prbs_mode,
     input  wire [LINKS-1:0]     locked,                 // from rx_clk
     input  wire [LINKS-1:0]     aligned,                // from rx_clk
+    input  wire [LINKS-1:0]     realign_released,
     input  wire [LINKS-1:0]     fault,                  // from rx_clk
     input  wire [28*LINKS-1:0]  marker,                 // from rx_clk, held while aligned
     output reg  [32*LINKS-1:0]  link_status,
@@ -39,6 +40,7 @@ module partition_registers #(
     );
 
     // LINK STATUS PORT
+    wire [LINKS-1:0] aligned_shown = aligned_sync & realign_released;
     integer l;
 
     always @(posedge clk) begin
@@ -50,9 +52,9 @@ module partition_registers #(
             for (l = 0; l < LINKS; l = l + 1) begin
                 link_status[32 * l + 31] <= rx_in_reset;
                 link_status[32 * l + 30] <= fault_sync[l];
-                link_status[32 * l + 29] <= aligned_sync[l];
+                link_status[32 * l + 29] <= aligned_shown[l];
                 link_status[32 * l + 28] <= locked_sync[l];
-                if (aligned_sync[l]) begin
+                if (aligned_shown[l]) begin
                     link_status[32 * l +: 28] <= marker[28 * l +: 28];
                 end
             end
@@ -141,7 +143,7 @@ module partition_registers #(
             read_value = {31'd0, prbs_mode};
         end
         if (address_q == 6'd1) begin
-            read_value = {{(28 - 3 * LINKS){1'b0}}, fault_sync, aligned_sync, locked_sync, 2'b00, stale, rx_in_reset};
+            read_value = {{(28 - 3 * LINKS){1'b0}}, fault_sync, aligned_shown, locked_sync, 2'b00, stale, rx_in_reset};
         end
         for (k = 0; k < LINKS; k = k + 1) begin
             if (address_q[5:2] == k[3:0] + 4'd1) begin
