@@ -1,0 +1,99 @@
+{
+  "top": "link_partition",
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/common/reset_flag_sync.v",
+    "rtl/common/reset_sync.v",
+    "rtl/common/sync_2ff.v",
+    "rtl/partition/block_lock.v",
+    "rtl/partition/deskew_ram.v",
+    "rtl/partition/deskew_read.v",
+    "rtl/partition/event_crc.v",
+    "rtl/partition/link_partition.v",
+    "rtl/partition/link_receiver.v",
+    "rtl/partition/partition_registers.v",
+    "rtl/partition/prbs_checker.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.891,
+      "target_ns": 0.891
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 2.495,
+      "target_ns": 2.495
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "guillemot_tb",
+    "files": [
+      "rtl/top/ahb_slave.v",
+      "rtl/top/align_controller.v",
+      "rtl/top/core_registers.v",
+      "rtl/top/crossing_counter.v",
+      "rtl/top/event_counter.v",
+      "rtl/top/guillemot_cti.v",
+      "rtl/top/ring_bank.v",
+      "rtl/top/ring_buffer.v",
+      "rtl/top/ring_reader.v",
+      "rtl/top/slot_control.v",
+      "rtl/top/step_writer.v",
+      "tb/bench_report.sv",
+      "tb/guillemot_model.sv",
+      "tb/link_transmitter.sv",
+      "tb/ahb_master.sv",
+      "tb/guillemot_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_partition_0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=skew +seed=3",
+      "+test=errors +seed=4",
+      "+test=prbs +seed=5",
+      "+test=registers +seed=6",
+      "+test=resets +seed=7",
+      "+test=realign +seed=8"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/guillemot_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/link_partition/config.mk",
+    "sdc": [
+      "constraints/link_partition/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
