@@ -120,7 +120,8 @@
   "model": "tb/guillemot_model.sv",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "link_partition"
   ],
   "platform": "asap7",
   "flow": {
