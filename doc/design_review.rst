@@ -72,7 +72,7 @@ First review
    * - R11
      - A ring-port stall of about 90 cycles at 120 ns skew overflows the earliest buffer and costs an orbit; after a long stall an old FULL slot is delivered untagged.
      - medium
-     - Skip the whole event on all links when no slot is free at 60 words; count it; every beat carries ``ring_crossing``.
+     - Skip the whole event on all links when no slot is free; count it; every beat carries ``ring_crossing``. The threshold is 56 words, not the planned 60, because the stall runs overflowed at 60 (the crossing loop lets a link write seven more words).
      - Bench cases: ``ring_ready`` low for 100 and 10,000 cycles at 120 ns skew, skips counted, the first tag checked.
 
 Second review

@@ -325,7 +325,7 @@ the marker event numbers differ, it realigns again.
 
 The bank array holds two events (slots). An event is written only into a free
 slot. While the next event has no free slot, the controller waits. If no slot is
-free when the fullest buffer holds 60 words, it skips the event: its 56 steps are
+free when the fullest buffer holds 56 words (a whole event), it skips the event: its 56 steps are
 issued and discarded, and SKIP_COUNT counts it. An event becomes readable once
 the data of its step 55 has returned from all four partitions. Events are read
 out in the order in which they arrived. An event that lost any step is dropped,

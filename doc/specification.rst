@@ -261,9 +261,14 @@ as a counterexample, and each is a testbench case.
   are low.
 - Tags still in the delay line when a realignment starts become discards, so a
   late return never writes into a slot that a later event has claimed.
-- A skip is decided with the fullest buffer at 60 words. The first read of the
-  skipped event follows about five core cycles later, in which a link writes at
-  most two words, so the four free entries are enough.
+- A skip is decided with the fullest buffer at 56 words, a whole event. A
+  write shows in the controller's count about 8 ns late (rx edge, Gray
+  synchronizer, binary register, ``link_words`` and the top's input register),
+  and the first skipped read reaches the write side about 9 ns after the
+  decision. A link can write up to seven words in those 17 ns, so a threshold
+  of 60 overflows, as the stall runs of the testbench showed. A waiting buffer
+  rests at 56 over the four blocks between two events' payloads, so the skip is
+  decided in that gap with eight entries free.
 
 Register path
 -------------
@@ -328,7 +333,7 @@ Deskew sizing
 when the latest one lands its first, plus about three in the synchronizer and
 issue loop, against 64 entries. A stalled read port costs an event slot first
 (56 idle cycles per event at full rate) and then deskew room up to the skip
-threshold of 60 words. Beyond that whole events are skipped on all links
+threshold of 56 words, one whole event. Beyond that whole events are skipped on all links
 together, so overflow can only come from a link fault or a frequency offset, and
 it realigns.
 

@@ -49,6 +49,7 @@ module align_controller (
     localparam RUN        = 3'd4;
 
     integer link;
+    integer group;
 
     // INPUT REGISTERS
 
@@ -88,18 +89,50 @@ module align_controller (
     reg all_aligned;
     reg markers_equal;
     reg cause;         // a reason to realign other than a lost step
-    reg nearly_full;   // some link holds 60 words or more
+    reg nearly_full;   // some link holds a whole event
     reg markers_match;
     reg any_nearly_full;
 
-    always @(*) begin
-        markers_match = 1'b1;
-        any_nearly_full = 1'b0;
-        for (link = 1; link < 16; link = link + 1) begin
-            markers_match = markers_match & (markers[16*link +: 16] == markers[15:0]);
+    // Skip at a whole event (56 words), not at 60. A write shows here about
+    // 8 ns late and the first skipped read reaches the write side about 9 ns
+    // after the decision, so a link can write up to seven more words. A
+    // waiting buffer rests at 56 over the four blocks between payloads.
+    localparam SKIP_WORDS = 7'd56;
+
+    // Markers are compared in two registered stages: within each partition
+    // first, then the four partitions' first links. The aligned flags take
+    // the same two stages, so a link's flag and its marker arrive together.
+    reg [3:0]  partition_match;
+    reg [63:0] partition_marker;
+    reg [3:0]  partition_aligned;
+
+    always @(posedge clk) begin
+        for (group = 0; group < 4; group = group + 1) begin
+            partition_match[group] <= (markers[64*group + 16 +: 16] == markers[64*group +: 16])
+                                    & (markers[64*group + 32 +: 16] == markers[64*group +: 16])
+                                    & (markers[64*group + 48 +: 16] == markers[64*group +: 16]);
+            partition_marker[16*group +: 16] <= markers[64*group +: 16];
         end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            partition_aligned <= 4'd0;
+        end else begin
+            for (group = 0; group < 4; group = group + 1) begin
+                partition_aligned[group] <= &link_aligned[4*group +: 4];
+            end
+        end
+    end
+
+    always @(*) begin
+        markers_match = (&partition_match)
+                      & (partition_marker[31:16] == partition_marker[15:0])
+                      & (partition_marker[47:32] == partition_marker[15:0])
+                      & (partition_marker[63:48] == partition_marker[15:0]);
+        any_nearly_full = 1'b0;
         for (link = 0; link < 16; link = link + 1) begin
-            any_nearly_full = any_nearly_full | (words[7*link +: 7] >= 7'd60);
+            any_nearly_full = any_nearly_full | (words[7*link +: 7] >= SKIP_WORDS);
         end
     end
 
@@ -110,7 +143,7 @@ module align_controller (
             cause <= 1'b0;
             nearly_full <= 1'b0;
         end else begin
-            all_aligned <= &link_aligned;
+            all_aligned <= &partition_aligned;
             markers_equal <= markers_match;
             cause <= (|link_fault) | (|link_in_reset) | force_realign | ~enable;
             nearly_full <= any_nearly_full;

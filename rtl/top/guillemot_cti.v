@@ -70,9 +70,12 @@ module guillemot_cti (
         .rst_n_out(hclk_rst_n_sync)
     );
 
+    // The flag synchronizer stays out of the hclk reset. Reset high, it would
+    // show the core in reset for two cycles after hresetn and end the first
+    // core access with ERROR.
     reset_flag_sync u_core_reset_flag (
         .clk(hclk),
-        .rst_n(hclk_rst_n_sync),
+        .rst_n(1'b1),
         .foreign_rst_n(core_rst_n),
         .test_mode(test_mode),
         .foreign_in_reset(core_in_reset)

@@ -1,0 +1,172 @@
+Floorplan
+=========
+
+Guillemot-CTI has two layout levels: ``link_partition``, hardened once and
+placed four times, and the top ``guillemot_cti``. The scripts under
+``flow/`` derive every outline below from the netlist or from the partition
+abstract, so the figures here follow the current synthesis and are given to
+show how they come about.
+
+Partition
+---------
+
+The partition is a 1:2 rectangle with its long side on the west edge. The
+outline script counts the cell area of the synthesized netlist, with every
+flop at the area of its scan twin because the swap comes after the outline,
+and adds the four deskew buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cell area (flops as SDFH/SDFL)
+     - 2,778 um2
+   * - Deskew buffers (4 x 8.36 x 28.0 um)
+     - 936 um2
+   * - Core at 54% utilization
+     - 6,878 um2, 58.6 x 117.3 um
+   * - Least band height (28.0 um macro, two 2 um halos, two rows)
+     - 32.54 um
+   * - Core used (484 rows, 1,206 sites)
+     - 65.12 x 130.68 um
+   * - Die (1.08 um margin)
+     - 67.284 x 132.84 um
+
+At 54% the four bands would be 29.3 um high, which leaves no room for the
+halos at the macro ends. The height is raised to four least bands instead,
+so the core runs at 44% before placement and 46% after it. We keep the
+raise because the halo strips at the macro ends already carry the most
+east-west traffic (see the global route record in ``runs/``).
+
+The buffers stand in two columns, links 0 and 2 in the west one and links 1
+and 3 one stagger (12 um, 11.99 um on the site grid) further east. The pair is
+centred at 55% of the core width, which leaves the wider west half to the
+receivers. Every buffer is mirrored (MY) so that its pins face east toward
+the read side.
+
+The PHY pins of link l lie on the west edge beside band l, and ``rx_clk`` and
+``rx_rst_n`` at mid-height. The east edge holds each link's ``word_data``,
+``link_status`` and ``link_words`` in the lower 72% of its band and the shared
+control, register and scan pins in the rest.
+
+Partition supply grid
+---------------------
+
+The grid has M1 and M2 rails and M5 straps (0.12 um, 2.16 um pitch) that are
+also the supply pins. The halos of the two columns overlap in x, so every row
+is cut somewhere and the rails west and east of the columns would meet only
+through the parent's straps. Six short M4 ties, one for each net at each
+inner band boundary where neither column has a macro body, join the straps
+across the columns, so the grid is one piece inside the partition.
+
+Top
+---
+
+The top is an L around the control processor tile, built as a rectangular die
+with the tile's north-east quarter closed to cells and to M1 to M7. The
+partition corners sit on a grid of 0.432 um in x and 2.16 um in y, the least
+common step of sites, rows and the M4 and M5 tracks, so that the partition
+pins land on the top's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - West margin
+     - 5 um on the x grid
+     - 5.184 um
+   * - South and north margins
+     - 5 um on the y grid
+     - 4.32 um
+   * - Partition pitch
+     - 132.84 + 10 um, rounded up to the y grid
+     - 144.72 um (11.88 um channels)
+   * - Die height
+     - 2 x 4.32 + 3 x 144.72 + 132.84
+     - 575.64 um
+   * - Tile west edge
+     - 5.184 + 67.284 + 10 um, on the site grid
+     - 82.512 um (10.04 um channel)
+   * - Die width
+     - twice the tile west edge
+     - 165.024 um
+   * - Tile
+     - north-east quarter
+     - (82.512, 287.82) to (165.024, 575.64)
+
+The placed top is in ``top_placed.png`` and the horizontal routing usage of
+the placed partition in ``partition_horizontal_usage.png``.
+
+The 16 ring banks (8.36 x 33.6 um, pins on one long edge) form a 4 by 4 array
+centred in the south-east quarter. Columns stand in pairs whose pin edges
+face each other across an 11 um logic channel, and the two pairs are one
+channel apart. Rows are 38.88 um apart (a 5.28 um gap). On the grid the
+channels come out at 10.65 to 11.08 um.
+
+Ports are placed as follows:
+
+- ``rx_data_N`` beside the band of partition N that takes them, and
+  ``rx_clk_N`` and ``rx_rst_n_N`` at the partition's mid-height, on the west
+  edge. The 3.9 um strip of rows between the die edge and the partitions
+  holds their port buffers.
+- The ring port on the east edge below the tile.
+- ``crossing_zero`` and the test ports on the south edge.
+- ``clk_core``, ``core_rst_n`` and ``hresetn`` on the tile edges next to the
+  notch's inner corner, followed by the AHB ports along the south and west
+  tile edges. These pins lie inside the die and are placed one by one.
+
+Top supply grid
+---------------
+
+The top has M1 and M2 rails, then straps that alternate in direction up to
+M9, where its supply pins are. A partition's M5 pins are joined by the top's
+M6 straps, and each bank's M4 bars by the M5 straps that run over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+   * - M5
+     - 0.12
+     - 5.4
+   * - M6
+     - 0.288
+     - 8.64
+   * - M7
+     - 0.544
+     - 17.28
+   * - M8, M9
+     - 1.6
+     - 34.56
+
+The V6 cuts are given a pitch of 0.08 um and the V8 cuts 0.114 um, because
+the default via arrays break the spacing and wire rules of the kit. IR drop
+against the 2.3% budget has not been analysed yet.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads a placed DEF and the level's
+``config.mk`` and prints each figure with its limit. It exits non-zero on any
+miss. The limits it holds are these:
+
+- Partition utilization within 0.12 of the target and a 1:2 core, top
+  utilization of the free area at most 0.70.
+- Signal wires and pins at most on M5 (partition) or M7 (top), supply pins on
+  M5 or M9.
+- No plain flops left, every scan enable connected, every scan flop on a
+  chain of at most ``SCAN_CHAIN_LENGTH`` flops.
+- No cell in a macro halo, every macro fixed, each deskew buffer MY in its own
+  band with the stagger of ``MACRO_COLUMN_STAGGER``.
+- Top partitions R0 in order, 4.5 to 5.5 um from the west edge, channels of
+  10 to 12 um between them and toward the tile, banks in the south-east
+  quarter facing each other across channels of 10 to 12 um, the tile closed
+  on every signal layer, and one buffer in the west strip for each
+  ``rx_data`` and ``rx_rst_n`` port. The ``rx_clk`` ports are left out there
+  because their buffer is the root of the clock tree.
+- Every port on its edge, and the partition link pins beside their band.
