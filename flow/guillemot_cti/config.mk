@@ -1,0 +1,55 @@
+export DESIGN_NAME     = guillemot_cti
+export DESIGN_NICKNAME = guillemot_cti
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(TOP_SDC)
+export LEVEL_SDC           = $(TOP_SDC)
+
+# LIBRARIES AND CORNERS
+# The partitions come in as the placed partition's abstract and one timing
+# model a corner.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_VIEWS)/link_partition.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/link_partition_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/link_partition_fast.lib
+export GDS_ALLOW_EMPTY = fake.* link_partition
+
+# FLOORPLAN
+# The die is derived from the partition outline in PRE_FLOORPLAN_TCL. The
+# control processor tile takes the north-east quarter.
+export TOP_EDGE_MARGIN    = 5.0
+export TOP_CHANNEL        = 10.0
+export TOP_CORE_MARGIN    = 1.08
+export PRE_FLOORPLAN_TCL  = $(LAYOUT_DIR)/guillemot_cti/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scripts/scan_swap.tcl
+export SCAN_CHAIN_LENGTH  = 500
+export FOOTPRINT_TCL      = $(LAYOUT_DIR)/scripts/top_pins.tcl
+
+# MACROS AND TAPS
+export MACRO_PLACEMENT_TCL  = $(LAYOUT_DIR)/scripts/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/scripts/check_macros.tcl
+export MACRO_PLACE_HALO     = 1 1
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+export BANK_CHANNEL         = 11.0
+export BANK_ROW_GAP         = 4.2
+
+# POWER
+export PDN_TCL      = $(LAYOUT_DIR)/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)/scripts/check_power.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/scripts/check_constraints.tcl
+export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/scripts/check_legal.tcl

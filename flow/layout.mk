@@ -1,0 +1,183 @@
+# LAYOUT FLOW
+# Included by the root Makefile after tools/tools.mk, which names the router
+# in ROUTER. Each stage depends on a stamp holding the sha256 of its inputs,
+# so a stage is redone when their content changes, never for a new date.
+LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR   := $(abspath $(LAYOUT_DIR)/..)
+BUILD_DIR  ?= $(REPO_DIR)/build
+export LAYOUT_DIR
+
+LAYOUT_CORES ?= 4
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# The netlist is copied in by the stage recipe, so the stock flow is told not
+# to synthesize it (-o). The SDC is sourced from its own folder rather than
+# copied, because it sources its parts relative to itself.
+define orfs
+$(if $(ROUTER),,$(error ROUTER is not set: include tools/tools.mk first))
+$(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_DIR)/$(1)/config.mk \
+  WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
+  OPENROAD_EXE=$(ROUTER) NUM_CORES=$(LAYOUT_CORES) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  -o $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
+  -o $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.sdc \
+  $(2)
+endef
+
+define stamp
+mkdir -p $(dir $@)
+sha256sum $(1) > $@.tmp && (cmp -s $@.tmp $@ || mv $@.tmp $@); rm -f $@.tmp
+endef
+
+define copy_inputs
+rm -rf $(BUILD_DIR)/$(1)/orfs
+mkdir -p $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
+cp $(2) $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
+echo "source $(3)" > $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.sdc
+endef
+
+define write_def
+DESIGN_DB=$(1) DESIGN_DEF=$(2) $(ROUTER) -exit $(LAYOUT_DIR)/scripts/write_def.tcl
+endef
+
+# PARTITION
+PARTITION_NETLIST ?= $(BUILD_DIR)/link_partition/synth/link_partition.v
+# The layout reads flow.sdc, the functional mode with the test pins left free
+PARTITION_SDC     ?= $(REPO_DIR)/constraints/link_partition/flow.sdc
+PARTITION_RESULTS  = $(BUILD_DIR)/link_partition/orfs/results/asap7/link_partition/base
+export PARTITION_NETLIST PARTITION_SDC
+
+PARTITION_FLOORPLAN_INPUTS = $(PARTITION_NETLIST) $(wildcard $(dir $(PARTITION_SDC))*.sdc) \
+  $(LAYOUT_DIR)/layout.mk $(LAYOUT_DIR)/link_partition/config.mk \
+  $(LAYOUT_DIR)/link_partition/pre_floorplan.tcl \
+  $(addprefix $(LAYOUT_DIR)/scripts/,check_constraints.tcl partition_outline.tcl \
+    scan_swap.tcl partition_pins.tcl partition_macros.tcl check_macros.tcl partition_ties.tcl \
+    partition_pdn.tcl check_power.tcl)
+PARTITION_PLACE_INPUTS = $(BUILD_DIR)/link_partition/floorplan.sha \
+  $(LAYOUT_DIR)/scripts/check_legal.tcl $(LAYOUT_DIR)/scripts/write_def.tcl
+
+$(BUILD_DIR)/link_partition/floorplan.sha: $(PARTITION_NETLIST) FORCE
+	$(call stamp,$(PARTITION_FLOORPLAN_INPUTS))
+
+$(BUILD_DIR)/link_partition/place.sha: $(BUILD_DIR)/link_partition/floorplan.sha FORCE
+	$(call stamp,$(PARTITION_PLACE_INPUTS))
+
+$(PARTITION_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/link_partition/floorplan.sha
+	$(call copy_inputs,link_partition,$(PARTITION_NETLIST),$(PARTITION_SDC))
+	$(call orfs,link_partition,floorplan)
+	mkdir -p $(BUILD_DIR)/link_partition/floorplan
+	$(call write_def,$@,$(BUILD_DIR)/link_partition/floorplan/link_partition.def)
+
+$(BUILD_DIR)/link_partition/place/link_partition.def: $(BUILD_DIR)/link_partition/place.sha $(PARTITION_RESULTS)/2_floorplan.odb
+	rm -f $(PARTITION_RESULTS)/3_*
+	$(call orfs,link_partition,place)
+	mkdir -p $(dir $@)
+	$(call write_def,$(PARTITION_RESULTS)/3_place.odb,$@)
+
+# The route writes congestion.rpt only where it overflows, so the macro-end
+# usage report is the target.
+$(BUILD_DIR)/link_partition/route/macro_ends.rpt: $(BUILD_DIR)/link_partition/place/link_partition.def \
+  $(addprefix $(LAYOUT_DIR)/scripts/,partition_groute.tcl congestion_map.py)
+	mkdir -p $(dir $@)
+	DESIGN_DB=$(PARTITION_RESULTS)/3_place.odb CONGESTION_DIR=$(dir $@) \
+	  $(ROUTER) -exit $(LAYOUT_DIR)/scripts/partition_groute.tcl > $(dir $@)global_route.log
+	python3 $(LAYOUT_DIR)/scripts/congestion_map.py $(dir $@)link_partition.guide \
+	  $(dir $@)link_partition.def $(dir $@)horizontal_usage.png > $@.tmp
+	mv $@.tmp $@
+
+$(BUILD_DIR)/link_partition/place/timing.log: $(BUILD_DIR)/link_partition/place/link_partition.def \
+  $(addprefix $(LAYOUT_DIR)/scripts/,report_timing.tcl read_corner.tcl)
+	DESIGN_DB=$(PARTITION_RESULTS)/3_place.odb LEVEL_SDC=$(PARTITION_SDC) REPORT_DIR=$(dir $@) \
+	  REPORT_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+	  $(ROUTER) -exit $(LAYOUT_DIR)/scripts/report_timing.tcl > $@.tmp
+	mv $@.tmp $@
+
+# PARTITION VIEWS
+# Each corner's Liberty is written in a session of its own, from a copy of
+# the constraints without set_driving_cell, because the model would count
+# the port driver into every arc.
+PARTITION_VIEWS = $(BUILD_DIR)/link_partition/views
+$(PARTITION_VIEWS)/link_partition.lef: $(BUILD_DIR)/link_partition/place/link_partition.def \
+  $(addprefix $(LAYOUT_DIR)/scripts/,write_views.tcl read_corner.tcl)
+	rm -rf $(PARTITION_VIEWS) && mkdir -p $(PARTITION_VIEWS)/sdc
+	cp $(dir $(PARTITION_SDC))*.sdc $(PARTITION_VIEWS)/sdc/
+	sed -i '/^ *set_driving_cell/d' $(PARTITION_VIEWS)/sdc/*.sdc
+	for corner in slow typical fast; do \
+	  DESIGN_DB=$(PARTITION_RESULTS)/3_place.odb VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_VIEWS) \
+	    VIEW_SDC=$(PARTITION_VIEWS)/sdc/$(notdir $(PARTITION_SDC)) \
+	    $(ROUTER) -exit $(LAYOUT_DIR)/scripts/write_views.tcl || exit 1; \
+	done
+
+# TOP
+TOP_NETLIST ?= $(BUILD_DIR)/guillemot_cti/synth/guillemot_cti.v
+TOP_SDC     ?= $(REPO_DIR)/constraints/guillemot_cti/flow.sdc
+TOP_RESULTS  = $(BUILD_DIR)/guillemot_cti/orfs/results/asap7/guillemot_cti/base
+export TOP_NETLIST TOP_SDC PARTITION_VIEWS
+
+TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) \
+  $(addprefix $(PARTITION_VIEWS)/,link_partition.lef link_partition_slow.lib link_partition_fast.lib) \
+  $(LAYOUT_DIR)/layout.mk $(LAYOUT_DIR)/guillemot_cti/config.mk \
+  $(LAYOUT_DIR)/guillemot_cti/pre_floorplan.tcl \
+  $(addprefix $(LAYOUT_DIR)/scripts/,check_constraints.tcl top_outline.tcl scan_swap.tcl \
+    top_pins.tcl top_macros.tcl check_macros.tcl top_pdn.tcl check_power.tcl)
+TOP_PLACE_INPUTS = $(BUILD_DIR)/guillemot_cti/floorplan.sha \
+  $(LAYOUT_DIR)/scripts/check_legal.tcl $(LAYOUT_DIR)/scripts/write_def.tcl
+
+$(BUILD_DIR)/guillemot_cti/floorplan.sha: $(TOP_NETLIST) $(PARTITION_VIEWS)/link_partition.lef FORCE
+	$(call stamp,$(TOP_FLOORPLAN_INPUTS))
+
+$(BUILD_DIR)/guillemot_cti/place.sha: $(BUILD_DIR)/guillemot_cti/floorplan.sha FORCE
+	$(call stamp,$(TOP_PLACE_INPUTS))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/guillemot_cti/floorplan.sha
+	$(call copy_inputs,guillemot_cti,$(TOP_NETLIST),$(TOP_SDC))
+	$(call orfs,guillemot_cti,floorplan)
+	mkdir -p $(BUILD_DIR)/guillemot_cti/floorplan
+	$(call write_def,$@,$(BUILD_DIR)/guillemot_cti/floorplan/guillemot_cti.def)
+
+$(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def: $(BUILD_DIR)/guillemot_cti/place.sha $(TOP_RESULTS)/2_floorplan.odb
+	rm -f $(TOP_RESULTS)/3_*
+	$(call orfs,guillemot_cti,place)
+	mkdir -p $(dir $@)
+	$(call write_def,$(TOP_RESULTS)/3_place.odb,$@)
+
+$(BUILD_DIR)/guillemot_cti/place/timing.log: $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def \
+  $(addprefix $(LAYOUT_DIR)/scripts/,report_timing.tcl read_corner.tcl)
+	DESIGN_DB=$(TOP_RESULTS)/3_place.odb LEVEL_SDC=$(TOP_SDC) REPORT_DIR=$(dir $@) \
+	  REPORT_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(PARTITION_VIEWS)/link_partition_slow.lib" \
+	  $(ROUTER) -exit $(LAYOUT_DIR)/scripts/report_timing.tcl > $@.tmp
+	mv $@.tmp $@
+
+# CHECKS
+FLOORPLAN_CHECK = $(LAYOUT_DIR)/../scripts/check_floorplan.tcl
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(LAYOUT_DIR)/$(1)/config.mk \
+  CHECK_LEFS=$(PARTITION_VIEWS)/link_partition.lef \
+  $(ROUTER) -exit $(FLOORPLAN_CHECK)
+
+.PHONY: floorplan-partition place-partition timing-partition route-partition views-partition \
+  floorplan-top place-top timing-top early-partition early-top check-floorplan FORCE
+floorplan-partition: $(PARTITION_RESULTS)/2_floorplan.odb
+place-partition: $(BUILD_DIR)/link_partition/place/link_partition.def
+timing-partition: $(BUILD_DIR)/link_partition/place/timing.log
+route-partition: $(BUILD_DIR)/link_partition/route/macro_ends.rpt
+views-partition: $(PARTITION_VIEWS)/link_partition.lef
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def
+timing-top: $(BUILD_DIR)/guillemot_cti/place/timing.log
+
+early-partition: $(BUILD_DIR)/link_partition/place/link_partition.def
+	signoff run $(REPO_DIR)/signoff/link_partition.toml --early $<
+
+early-top: $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def
+	signoff run $(REPO_DIR)/signoff/guillemot_cti.toml --early $<
+
+# Both levels are checked before the target fails, so one run shows every miss
+check-floorplan: $(BUILD_DIR)/link_partition/place/link_partition.def $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def
+	status=0; \
+	$(call check_floorplan,link_partition,$(word 1,$^)) || status=1; \
+	$(call check_floorplan,guillemot_cti,$(word 2,$^)) || status=1; \
+	exit $$status
+
+FORCE:

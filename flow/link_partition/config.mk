@@ -1,0 +1,51 @@
+export DESIGN_NAME     = link_partition
+export DESIGN_NICKNAME = link_partition
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES = $(PARTITION_NETLIST)
+export SDC_FILE            = $(PARTITION_SDC)
+export LEVEL_SDC           = $(PARTITION_SDC)
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT   = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# The outline is derived from the netlist in PRE_FLOORPLAN_TCL, so neither
+# CORE_UTILIZATION nor DIE_AREA is set here.
+export PARTITION_UTILIZATION = 0.54
+export PARTITION_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL     = $(LAYOUT_DIR)/link_partition/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(LAYOUT_DIR)/scripts/scan_swap.tcl
+export SCAN_CHAIN_LENGTH     = 500
+export FOOTPRINT_TCL         = $(LAYOUT_DIR)/scripts/partition_pins.tcl
+
+# MACROS AND TAPS
+export MACRO_PLACEMENT_TCL  = $(LAYOUT_DIR)/scripts/partition_macros.tcl
+export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/scripts/check_macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export MACRO_COLUMN_STAGGER = 12.0
+
+# POWER
+export PDN_TCL      = $(LAYOUT_DIR)/scripts/partition_pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)/scripts/partition_ties.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/scripts/check_constraints.tcl
+export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/scripts/check_legal.tcl

@@ -1,0 +1,36 @@
+include = "signoff/link_partition.limits.toml"
+design = "designs/link_partition.json"
+
+[files]
+synth = "build/link_partition/synth/link_partition.v"
+def = "build/link_partition/place/link_partition.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/link_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/link_partition/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# PORT BUDGETS TOWARD THE TOP
+# Derived in the constraints from the top's clock-to-output, wire and setup.
+[[timing.port]]
+name = ["read_issue", "realign_req", "reg_*", "link_*", "word_*", "realign_ack"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [-0.04, 0.25]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.3]
+output_ns = [-0.04, 0.3]
+
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [0.15, 1.0]
