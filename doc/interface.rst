@@ -119,9 +119,9 @@ Top-level ports
      - held low in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48
+     - 60
      - test clock
-     - bits 8p+7 to 8p are the chains of partition p, bits 47 to 32 the top's own
+     - bits 10p+9 to 10p are the chains of partition p, bits 59 to 40 the top's own
 
 Partition ports
 ---------------
@@ -184,7 +184,7 @@ the port.
      -
      - ``clk_core``
      - register bus response
-   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, out
      -
      - test clock

@@ -405,8 +405,9 @@ Test
 
 Full scan with ASAP7 SDFH flops (SDFL for the falling-edge capture registers),
 swapped and stitched by our own odb scripts. Each chain stays in one clock tree
-and holds at most 500 flops. A partition has eight chains and the top sixteen of
-its own, on ``scan_in``/``scan_out``. No chain ends on the first stage of a
+and holds at most 500 flops. A partition has ten chains (2,843 rx_clk flops need six and 1,042
+clk_core flops three) and the top twenty of its own (about 6,750 clk_core
+flops need fourteen, hclk one), on ``scan_in``/``scan_out``. No chain ends on the first stage of a
 synchronizer. Reset synchronizers and the asynchronous catch flops are not
 scanned.
 

@@ -87,7 +87,7 @@ module guillemot_tb;
 
   // OTHER PORTS
   logic crossing_zero = 0;
-  logic [47:0] scan_out;
+  logic [59:0] scan_out;
 
   guillemot_cti dut (
     .clk_core      (clk_core),
@@ -127,7 +127,7 @@ module guillemot_tb;
     .crossing_zero (crossing_zero),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (48'd0),
+    .scan_in       (60'd0),
     .scan_out      (scan_out)
   );
 

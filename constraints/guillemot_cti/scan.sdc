@@ -1,6 +1,6 @@
 # SCAN CHAINS
-# Bits 8p to 8p+7 are the chains of partition p and bits 32 to 47 the top's
-# own. A chain lies in one clock tree, which is known only once the chains are
+# Bits 10p to 10p+9 are the chains of partition p and bits 40 to 59 the
+# top's own. A chain lies in one clock tree, which is known only once the chains are
 # stitched, so each bit is timed against every tree that it may enter and the
 # path to the other tree is bounded as a crossing.
 proc scan_budget {clocks first last} {
@@ -20,6 +20,6 @@ proc scan_budget {clocks first last} {
 }
 
 foreach partition {0 1 2 3} {
-    scan_budget [list clk_core rx_clk_$partition] [expr {8 * $partition}] [expr {8 * $partition + 7}]
+    scan_budget [list clk_core rx_clk_$partition] [expr {10 * $partition}] [expr {10 * $partition + 9}]
 }
-scan_budget {clk_core hclk} 32 47
+scan_budget {clk_core hclk} 40 59

@@ -22,14 +22,14 @@ module link_partition #(
     output wire [31:0]                       reg_rdata,
     input  wire                              scan_en,
     input  wire                              test_mode,
-    input  wire [7:0]                        scan_in,
-    output wire [7:0]                        scan_out
+    input  wire [9:0]                        scan_in,
+    output wire [9:0]                        scan_out
 );
 
     localparam LINKS = LINKS_PER_PARTITION;
 
     // Chains are stitched after synthesis
-    assign scan_out = 8'd0;
+    assign scan_out = 10'd0;
 
     // RESETS
     wire rx_reset_n;

@@ -46,8 +46,8 @@ module guillemot_cti (
     // Test
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [47:0]  scan_in,
-    output wire [47:0]  scan_out
+    input  wire [59:0]  scan_in,
+    output wire [59:0]  scan_out
 );
 
     // RESETS
@@ -118,8 +118,8 @@ module guillemot_cti (
         .reg_rdata(reg_rdata[31:0]),
         .scan_en(scan_en),
         .test_mode(test_mode),
-        .scan_in(scan_in[7:0]),
-        .scan_out(scan_out[7:0])
+        .scan_in(scan_in[9:0]),
+        .scan_out(scan_out[9:0])
     );
 
     link_partition u_partition_1 (
@@ -143,8 +143,8 @@ module guillemot_cti (
         .reg_rdata(reg_rdata[63:32]),
         .scan_en(scan_en),
         .test_mode(test_mode),
-        .scan_in(scan_in[15:8]),
-        .scan_out(scan_out[15:8])
+        .scan_in(scan_in[19:10]),
+        .scan_out(scan_out[19:10])
     );
 
     link_partition u_partition_2 (
@@ -168,8 +168,8 @@ module guillemot_cti (
         .reg_rdata(reg_rdata[95:64]),
         .scan_en(scan_en),
         .test_mode(test_mode),
-        .scan_in(scan_in[23:16]),
-        .scan_out(scan_out[23:16])
+        .scan_in(scan_in[29:20]),
+        .scan_out(scan_out[29:20])
     );
 
     link_partition u_partition_3 (
@@ -193,12 +193,12 @@ module guillemot_cti (
         .reg_rdata(reg_rdata[127:96]),
         .scan_en(scan_en),
         .test_mode(test_mode),
-        .scan_in(scan_in[31:24]),
-        .scan_out(scan_out[31:24])
+        .scan_in(scan_in[39:30]),
+        .scan_out(scan_out[39:30])
     );
 
     // The top's own chains are stitched after synthesis
-    assign scan_out[47:32] = 16'd0;
+    assign scan_out[59:40] = 20'd0;
 
     // ALIGNMENT CONTROLLER
 
