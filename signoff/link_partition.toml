@@ -21,7 +21,6 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 # Derived in the constraints from the top's clock-to-output, wire and setup.
 [[timing.port]]
 name = ["read_issue", "realign_req", "reg_*", "link_*", "word_*", "realign_ack"]
-modes = ["func"]
 input_ns = [0.0, 0.32]
 output_ns = [-0.04, 0.25]
 
