@@ -32,6 +32,28 @@ signoff-function:
 
 early: early-partition early-top
 
+# PHY CAPTURE FROM THE PORT
+# Times rx_data from the rx_clk port with 0 and 350 ps of insertion on the
+# capture clock alone, at the slow and fast corners.
+PHY_CHECK_DIR = build/phy_check
+PHY_CHECK_NETLIST ?= build/link_partition/synth/link_partition.v
+ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: check-phy-capture
+check-phy-capture: $(PHY_CHECK_NETLIST)
+	@for corner in SS FF; do \
+	  mkdir -p $(PHY_CHECK_DIR)/$$corner; \
+	  for file in $(ASAP7_NLDM)/asap7sc7p5t_*_{LVT,RVT,SLVT}_$${corner}_*.lib*; do \
+	    name=$$(basename $$file .gz); \
+	    case $$file in *.gz) zcat $$file > $(PHY_CHECK_DIR)/$$corner/$$name ;; *) cp $$file $(PHY_CHECK_DIR)/$$corner/ ;; esac; \
+	  done; \
+	done
+	@failed=0; for corner in SS FF; do \
+	  LIB_DIR=$(PHY_CHECK_DIR)/$$corner CORNER=$$corner NETLIST=$(PHY_CHECK_NETLIST) \
+	    sta -no_init -exit scripts/check_phy_capture.tcl > $(PHY_CHECK_DIR)/$$corner.log 2>&1 || failed=1; \
+	  grep -E "^FIGURE|^PHY CAPTURE" $(PHY_CHECK_DIR)/$$corner.log; \
+	done; exit $$failed
+
 # The test command of CI
 ci-test: signoff-function place-partition equivalence-partition early check-floorplan
 

@@ -94,7 +94,7 @@ the specification before the RTL was written.
      - The PHY launches with ``rx_clk`` at its own pins. Port budgets count from the clock at the registers, so up to 350 ps of insertion is credited to the PHY, and a rising-edge input register captures up to 200 ps after the data may change.
      - high
      - A falling-edge capture register ahead of R0, half a period after the launching edge, with margin both ways whatever the insertion. A timing check from the ``rx_clk`` port with propagated insertion is added to the own scripts once the partition has a tree.
-     - Open until the partition has a clock tree (own timing check from the port); the RTL structure is in place.
+     - Own check ``make check-phy-capture`` (run ``phy_capture_check``): passes with the falling-edge register at SS and FF over 0 to 350 ps of insertion, and fails by 214 ps of hold on a rising-edge copy. Rerun with parasitics once the partition is routed.
    * - S2
      - A link that leaves alignment in the last event before a marker restarts at the marker while the other links still hold words of the previous event, so every later event mixes two events unseen.
      - high
