@@ -54,3 +54,10 @@ output_ns = [0.0, 2.0]
 name = "crossing_zero"
 modes = ["shift"]
 input_ns = [0.05, 0.36]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The layout swaps every flop for a scan flop and stitches the chains after synthesis; the RTL declares the scan ports with the outputs tied low, and functional mode holds both test pins low."

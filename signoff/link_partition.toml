@@ -33,3 +33,10 @@ output_ns = [-0.04, 0.3]
 name = "rx_data*"
 modes = ["shift"]
 input_ns = [0.15, 1.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The layout swaps every flop for a scan flop and stitches the chains after synthesis; the RTL declares the scan ports with the outputs tied low, and functional mode holds both test pins low."
