@@ -118,7 +118,9 @@ module ring_buffer (
     assign ring_data = selected[511:0];
     assign ring_step = selected[517:512];
     assign ring_half = selected[518];
-    assign ring_last = selected[519];
+    // The entries have no reset, so the one control bit among the beat
+    // fields is qualified by the valid flag and never reads unknown.
+    assign ring_last = selected[519] & ring_valid;
     assign ring_crossing = selected[531:520];
 
 endmodule
