@@ -18,6 +18,7 @@ include flow/synth.mk
 include flow/layout.mk
 include tb/bench.mk
 include model/model.mk
+include scripts/targets.mk
 
 # SIGN-OFF
 SIGNOFF ?= signoff
