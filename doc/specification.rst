@@ -244,6 +244,12 @@ as a counterexample, and each is a testbench case.
   write pointer, and drops it when it sees the request fall. The read side
   acknowledges only on a confirm that it has seen low since its last
   acknowledge or reset, and only when every synchronized write pointer reads 0.
+- ``realign_ack`` rises only when no ``read_issue`` is unanswered. Otherwise an
+  old issue answered after the realignment returns a word of the new event
+  under a discarded tag, and the next step reads one word ahead. In the
+  partition this holds by timing: an issue is answered two cycles after its
+  capture, and the acknowledge waits for the write sides' confirms through
+  two synchronizers of the other clock, several cycles longer.
 - ``realign_ack`` falls only after the request has fallen and every confirm has
   been seen low. Otherwise the controller could raise the next request before a
   write side had seen the last one fall, and that link would never arm.

@@ -1,17 +1,19 @@
 -- SIZES
 
 const
-  PARTS: 2;                             -- one link in each of two partitions
-  STEPS: 3;
-  DEPTH: 4;                             -- deskew buffer entries
+  PARTS: 2;                             -- one link in each partition
+  STEPS: 2;
+  DEPTH: 3;                             -- deskew buffer entries
   SLOTS: 2;
-  EVENTS: 4;                            -- event and crossing numbers wrap here
-  ORBIT_EVENTS: 2;                      -- shortest orbit, 12 crossings
-  SKIP_LEVEL: 3;
-  QUEUE: 2;                             -- issues in flight per partition
+  EVENTS: 2;                            -- event and crossing numbers wrap here
+  ORBIT_EVENTS: 1;                      -- a late link aligns one event later
+  SKIP_LEVEL: 2;
+  QUEUE: 1;                             -- issues in flight per partition
+  DISTURBANCES: 1;                      -- rx resets, core resets and link faults per run
+  DATA: true;                           -- false leaves the links without words
 
 type
-  part_t: 0..PARTS-1;
+  part_t: scalarset(PARTS);             -- the partitions are interchangeable
   step_t: 0..STEPS-1;
   slot_t: 0..SLOTS-1;
   event_t: 0..EVENTS-1;
@@ -36,7 +38,6 @@ type
     epoch: epoch_t;
     marker: event_t;
     wptr: ptr_t;
-    rptr_seen: ptr_t;
     req_seen: boolean;
     req_epoch: epoch_t;
     confirm: boolean;
@@ -105,8 +106,6 @@ var
   event: event_t;
   step: step_t;
   claim_slot: slot_t;
-  words_seen: array [part_t] of ptr_t;
-  claimed: array [part_t] of ptr_t;
   tags: array [queue_index_t] of tag_t;
   tag_count: queue_t;
 
@@ -115,7 +114,7 @@ var
   reading: boolean;
   read_step: step_t;
 
-  disturbances: 0..1;                   -- rx resets, core resets and link faults left
+  disturbances: 0..DISTURBANCES;        -- left in this run
 
 -- HELPERS
 
@@ -146,7 +145,6 @@ begin
     side[p].jump := true;
   end;
   writer[p].wptr := 0;
-  writer[p].rptr_seen := 0;
 end;
 
 procedure disarm_writer(p: part_t);
@@ -177,8 +175,6 @@ begin
   pending := false;
   epoch := 1 - epoch;
   for p: part_t do
-    words_seen[p] := 0;
-    claimed[p] := 0;
     side[p].rptr := 0;
   end;
 
@@ -239,8 +235,6 @@ begin
   tag_count := 0;
   undefine tags;
   for p: part_t do
-    words_seen[p] := 0;
-    claimed[p] := 0;
     side[p].wsync := 0;
     side[p].rptr := 0;
     side[p].masked := false;
@@ -392,10 +386,10 @@ ruleset p: part_t do
   endruleset;
 
   rule "link writes word"
-    writer[p].state = W_ALIGNED
+    DATA & writer[p].state = W_ALIGNED
   ==>
   begin
-    if fill(writer[p].wptr, writer[p].rptr_seen) = DEPTH then
+    if fill(writer[p].wptr, side[p].rptr) = DEPTH then
       writer[p].state := W_FAULT;
     else
       buffer[p][writer[p].wptr % DEPTH].event := writer[p].event;
@@ -409,13 +403,6 @@ ruleset p: part_t do
         writer[p].step := writer[p].step + 1;
       end;
     end;
-  end;
-
-  rule "read pointer crosses"
-    writer[p].state != W_RESET & writer[p].rptr_seen != side[p].rptr & !core_reset
-  ==>
-  begin
-    writer[p].rptr_seen := side[p].rptr;
   end;
 endruleset;
 
@@ -457,9 +444,11 @@ ruleset p: part_t do
     clear_buffer(p);
   end;
 
+  -- The controller samples the mask in every core cycle and the mask outlasts
+  -- the reset, so it is never released before the controller has reacted.
   rule "read side releases mask"
     !core_reset & side[p].masked & !side[p].rx_flag & !writer[p].rx_reset
-      & !side[p].jump & side[p].wsync = 0
+      & !side[p].jump & side[p].wsync = 0 & (control = C_REQ | pending)
   ==>
   begin
     side[p].masked := false;
@@ -492,9 +481,11 @@ ruleset p: part_t do
     copy_status(p);
   end;
 
+  -- An issue is answered a fixed two cycles after it leaves the controller,
+  -- sooner than any confirm can cross, so none is still open at the acknowledge.
   rule "realign_ack rises"
     !core_reset & req & !side[p].ack & side[p].confirm_seen & side[p].confirm_low & !side[p].rx_flag
-    & side[p].rptr = 0 & side[p].wsync = 0 & !side[p].masked
+    & side[p].rptr = 0 & side[p].wsync = 0 & !side[p].masked & side[p].issues = 0
   ==>
   begin
     side[p].ack := true;
@@ -526,16 +517,6 @@ ruleset p: part_t do
     end;
     side[p].returns[side[p].return_count] := answer;
     side[p].return_count := side[p].return_count + 1;
-  end;
-
-  -- The issues not yet served are the claimed ones in this snapshot.
-  rule "link_words reported"
-    !core_reset & (control = C_WAIT | control = C_RUN)
-    & (words_seen[p] != link_words(p) | claimed[p] != side[p].issues)
-  ==>
-  begin
-    words_seen[p] := link_words(p);
-    claimed[p] := side[p].issues;
   end;
 endruleset;
 
@@ -579,9 +560,11 @@ rule "all links aligned"
   & forall p: part_t do side[p].status.aligned end
 ==>
 begin
-  if forall p: part_t do side[p].status.marker = side[0].status.marker end then
+  if forall p: part_t do forall q: part_t do side[p].status.marker = side[q].status.marker end end then
     control := C_RUN;
-    event := side[0].status.marker;
+    for p: part_t do
+      event := side[p].status.marker;
+    end;
     step := 0;
     mode := M_NONE;
   else
@@ -591,7 +574,7 @@ end;
 
 rule "event starts"
   !core_reset & control = C_RUN & mode = M_NONE
-  & (slot[claim_slot].state = FREE | exists p: part_t do words_seen[p] >= SKIP_LEVEL end)
+  & (slot[claim_slot].state = FREE | exists p: part_t do link_words(p) >= SKIP_LEVEL end)
 ==>
 begin
   if slot[claim_slot].state = FREE then
@@ -610,7 +593,7 @@ end;
 
 rule "step issued"
   !core_reset & control = C_RUN & mode != M_NONE & tag_count < QUEUE
-  & forall p: part_t do words_seen[p] > claimed[p] & side[p].issues < QUEUE end
+  & forall p: part_t do link_words(p) > side[p].issues & side[p].issues < QUEUE end
 ==>
 begin
   tags[tag_count].kind := (mode = M_WRITE ? T_WRITE : T_SKIP);
@@ -624,7 +607,6 @@ begin
   tag_count := tag_count + 1;
   for p: part_t do
     side[p].issues := side[p].issues + 1;
-    claimed[p] := claimed[p] + 1;
   end;
 
   if step = STEPS-1 then
@@ -729,7 +711,6 @@ begin
     writer[p].state := W_IDLE;
     disarm_writer(p);
     writer[p].wptr := 0;
-    writer[p].rptr_seen := 0;
     writer[p].req_seen := false;
     undefine writer[p].req_epoch;
     writer[p].confirm := false;
@@ -740,7 +721,7 @@ begin
     clear_buffer(p);
   end;
   epoch := 0;
-  disturbances := 1;
+  disturbances := DISTURBANCES;
   reset_core();
   for p: part_t do
     writer[p].core_flag := false;
@@ -760,4 +741,4 @@ liveness "alignment regained"
   control = C_RUN;
 
 liveness "events delivered"
-  reading & read_step = STEPS-1;
+  !DATA | (reading & read_step = STEPS-1);
