@@ -72,7 +72,11 @@
       "+test=prbs +seed=5",
       "+test=registers +seed=6",
       "+test=resets +seed=7",
-      "+test=realign +seed=8"
+      "+test=realign +seed=8",
+      "+test=faults +seed=9",
+      "+test=leaders +seed=10",
+      "+test=handshake +seed=11",
+      "+test=test_mode +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -521,7 +521,7 @@ Reset of one domain alone
      - the four receivers of quad N (lock, framing, counters) and both pointers of their buffers
      - ``link_words`` of those links reads 0 and ``rx_reset`` is set within three core cycles; the controller drops the event in progress (DROP_COUNT) and realigns all 16 links; the link registers read STALE; no word written after the reset, or read after the core has seen it, reaches the ring port
    * - ``core_rst_n``
-     - every read and write pointer, the alignment controller, the slot state, the counters, the registers and the ring read port
+     - every read and write pointer, the alignment controller, the slot state, the core counters and registers, the link registers' core-side copies and the ring read port; the link counters on ``rx_clk`` clear only with their quad's rx reset
      - ``ring_valid`` falls at the next ``clk_core`` edge; AHB core accesses end with ERROR; after release the links wait for the next orbit marker
    * - ``hresetn``
      - the AHB slave and its half of the register handshake

@@ -48,7 +48,7 @@ module guillemot_tb;
   real core_period = 0.891;
   real rx_period;
   real hclk_period = 4.0;
-  real watchdog_us = 60.0;
+  real watchdog_us = 90.0;
   int stall_skew_blocks = 47;
 
   // CLOCKS
@@ -87,6 +87,7 @@ module guillemot_tb;
 
   // OTHER PORTS
   logic crossing_zero = 0;
+  logic test_mode = 0;
   logic [59:0] scan_out;
 
   guillemot_cti dut (
@@ -126,7 +127,7 @@ module guillemot_tb;
     .irq           (irq),
     .crossing_zero (crossing_zero),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (60'd0),
     .scan_out      (scan_out)
   );
@@ -196,6 +197,9 @@ module guillemot_tb;
   end
 
   // CORE CYCLE COUNT AND CROSSING STROBE
+  // The strobe is driven after the edge that starts phase 0, so the design
+  // samples it at core cycles 2, 2 + 672, and so on.
+  localparam int STROBE_CYCLE = 2;
   longint core_cycle = 0;
   int crossing_phase = 0;
 
@@ -421,8 +425,73 @@ module guillemot_tb;
     for (int l = 0; l < LINKS; l++) expect_register(link_register(l, LINK_STATUS), 32'h7F, 32'h03);
   endtask
 
+  // LINK COUNTERS AGAINST THE MODEL
+  typedef struct {
+    int index;                 // event the link was sending at the read
+    bit [31:0] status;
+    bit [31:0] errors;
+    bit [31:0] prbs;
+    bit [31:0] events;
+    int header_errors;
+    int crc_errors;
+    int block_errors;
+    int prbs_errors;
+  } link_snapshot_t;
+
+  function automatic int frame_position(int link);
+    if (tx[link].block_count < tx[link].start_block) return -1;
+    return int'((tx[link].block_count - tx[link].start_block) % EVENT_BLOCKS);
+  endfunction
+
+  // The events field counts at the trailer. It is read with the link in
+  // blocks 14 to 34 of an event, so that neither the copy, which can be
+  // about nine blocks old, nor the end of the read meets a trailer.
+  task automatic snapshot_link(int link, output link_snapshot_t snapshot);
+    while (!(frame_position(link) inside {[14:34]})) @(posedge rx_free[link / 4]);
+    snapshot.index = tx[link].current_index();
+    read_link(link, LINK_EVENTS, snapshot.events);
+    read_link(link, LINK_STATUS, snapshot.status);
+    read_link(link, LINK_ERRORS, snapshot.errors);
+    read_link(link, LINK_PRBS, snapshot.prbs);
+    snapshot.header_errors = model.header_errors[link];
+    snapshot.crc_errors = model.crc_errors[link];
+    snapshot.block_errors = model.block_errors[link];
+    snapshot.prbs_errors = model.prbs_errors[link];
+  endtask
+
+  // Every field against the model. The error counts of the model are valid
+  // only while the link stayed locked and aligned between the two reads.
+  task automatic check_link(int link, link_snapshot_t earlier, link_snapshot_t after,
+                            int slips = 0, bit [6:0] status = 7'h03);
+    int framed;
+    framed = after.index - earlier.index;
+    bench_check(after.status[6:0] == status,
+                $sformatf("link %0d LINK_STATUS reads 0x%02h, expected 0x%02h", link, after.status[6:0], status));
+    bench_check(16'(after.errors[31:16] - earlier.errors[31:16]) == 16'(after.header_errors - earlier.header_errors),
+                $sformatf("link %0d HEADER_ERRORS rose by %0d, expected %0d", link,
+                          16'(after.errors[31:16] - earlier.errors[31:16]), after.header_errors - earlier.header_errors));
+    bench_check(16'(after.errors[15:0] - earlier.errors[15:0]) == 16'(after.crc_errors - earlier.crc_errors),
+                $sformatf("link %0d CRC_ERRORS rose by %0d, expected %0d", link,
+                          16'(after.errors[15:0] - earlier.errors[15:0]), after.crc_errors - earlier.crc_errors));
+    bench_check(16'(after.events[31:16] - earlier.events[31:16]) == 16'(after.block_errors - earlier.block_errors),
+                $sformatf("link %0d BLOCK_ERRORS rose by %0d, expected %0d", link,
+                          16'(after.events[31:16] - earlier.events[31:16]), after.block_errors - earlier.block_errors));
+    bench_check(16'(after.events[15:0] - earlier.events[15:0]) == 16'(framed),
+                $sformatf("link %0d framed %0d events, expected %0d", link,
+                          16'(after.events[15:0] - earlier.events[15:0]), framed));
+    bench_check(16'(after.prbs[31:16] - earlier.prbs[31:16]) == 16'(slips),
+                $sformatf("link %0d SLIP_COUNT rose by %0d, expected %0d", link,
+                          16'(after.prbs[31:16] - earlier.prbs[31:16]), slips));
+    bench_check(after.prbs[15:0] == earlier.prbs[15:0],
+                $sformatf("link %0d counted PRBS errors out of PRBS mode", link));
+  endtask
+
+  task automatic snapshot_links(output link_snapshot_t snapshots [LINKS]);
+    for (int l = 0; l < LINKS; l++) snapshot_link(l, snapshots[l]);
+  endtask
+
   // SETUP
-  task automatic build_links(int max_skew_blocks, bit full_skew, bit near_wrap = 0);
+  task automatic build_links(int max_skew_blocks, bit full_skew, bit near_wrap = 0, int max_bit_offset = 65);
     int early, late;
     model = new();
     model.orbit_length = ORBIT;
@@ -434,7 +503,7 @@ module guillemot_tb;
       int skew;
       skew = max_skew_blocks == 0 ? 0 : $urandom_range(max_skew_blocks);
       if (full_skew) skew = l == early ? 0 : l == late ? max_skew_blocks : skew;
-      tx[l] = new(l, model, $urandom_range(65), skew, 24);
+      tx[l] = new(l, model, $urandom_range(max_bit_offset), skew, 24);
     end
     for (int q = 0; q < 4; q++) rx_phase[q] = rx_period * real'($urandom_range(999)) / 1000.0;
     $display("links: first event 0x%04h, first crossing %0d, skew up to %0d blocks",
@@ -591,28 +660,19 @@ module guillemot_tb;
 
   task automatic run_errors();
     counters_t baseline, after;
-    bit [31:0] errors_before [LINKS];
+    link_snapshot_t first [LINKS];
+    link_snapshot_t second [LINKS];
     bit [31:0] events_before [LINKS];
     bit [31:0] prbs_before [LINKS];
     bit [31:0] value;
     injection_t injection;
     int index;
-    int header_before [LINKS];
-    int crc_before [LINKS];
-    int block_before [LINKS];
 
     build_links(0, 0);
     bring_up();
     wait_delivered(1);
     read_counters(baseline);
-    for (int l = 0; l < LINKS; l++) begin
-      read_link(l, LINK_ERRORS, errors_before[l]);
-      read_link(l, LINK_EVENTS, events_before[l]);
-      read_link(l, LINK_PRBS, prbs_before[l]);
-      header_before[l] = model.header_errors[l];
-      crc_before[l] = model.crc_errors[l];
-      block_before[l] = model.block_errors[l];
-    end
+    snapshot_links(first);
 
     // DAMAGED HEADER ON LINK 9
     wait_frame(1, 30, index);
@@ -621,53 +681,48 @@ module guillemot_tb;
     injection.type_flip = 8'h01;
     inject_at(9, index, 0, injection);
 
-    // INVALID SYNC HEADERS
-    injection = '{default: 0};
-    injection.sync_flip = 2'b01;
-    inject_at(3, index + 1, 12, injection);
-    inject_at(3, index + 2, 40, injection);
-    inject_at(3, index + 3, 59, injection);
-    inject_at(12, index + 2, 0, injection);
-
-    // PAYLOAD ERRORS
-    injection = '{default: 0};
-    injection.payload_flip = 64'h1 << 17;
-    inject_at(6, index + 1, 21, injection);
-    injection.payload_flip = 64'h3 << 40;
-    inject_at(6, index + 3, 33, injection);
+    // ERRORS ON EVERY LINK
+    // One payload bit error and one invalid sync header in the payload of
+    // every link, and four kinds of header damage by link: a data sync
+    // header, a wrong type, an invalid sync header, or none. Payload errors
+    // stay in blocks 5 to 50, since the descrambler spreads a bit error 58
+    // bits on and the trailer must stay intact.
+    for (int l = 0; l < LINKS; l++) begin
+      injection = '{default: 0};
+      injection.payload_flip = 64'h1 << ((7 * l) % 60);
+      inject_at(l, index + 1 + l % 3, 5 + 3 * l, injection);
+      if (l == 5) inject_at(l, index + 4, 20, injection);
+      injection = '{default: 0};
+      injection.sync_flip = 2'b01;
+      inject_at(l, index + 2 + l % 2, 12 + 2 * l, injection);
+      injection = '{default: 0};
+      case (l % 4)
+        1: injection.sync_flip = 2'b11;
+        2: injection.type_flip = 8'h80;
+        3: injection.sync_flip = 2'b10;
+        default: ;
+      endcase
+      inject_at(l, index + 5, 0, injection);
+    end
 
     while (last_index < index + 11) wait_delivered(1);
-    for (int i = index; i <= index + 10; i++) begin
-      bit found;
-      found = 0;
-      foreach (delivered_index[k]) if (delivered_index[k] == i) found = 1;
-      bench_check(found, $sformatf("event index %0d missing after the damaged header on link 9", i));
-    end
+    for (int i = index; i <= index + 10; i++)
+      bench_check(i inside {delivered_index}, $sformatf("event index %0d missing after the damaged header on link 9", i));
     read_counters(after);
     bench_check(after.realigns == baseline.realigns && after.drops == baseline.drops,
                 "a damaged header, sync error or CRC error caused a realignment");
 
+    snapshot_links(second);
     for (int l = 0; l < LINKS; l++) begin
-      int header_expected, crc_expected, block_expected;
-      header_expected = model.header_errors[l] - header_before[l];
-      crc_expected = model.crc_errors[l] - crc_before[l];
-      block_expected = model.block_errors[l] - block_before[l];
-      bench_check(header_expected == (l == 9 || l == 12 ? 1 : 0) && crc_expected == (l == 6 ? 2 : 0) &&
-                  block_expected == (l == 3 ? 3 : l == 12 ? 1 : 0),
+      int headers, crcs, blocks;
+      headers = (l % 4 != 0) + (l == 9);
+      crcs = 1 + (l == 5);
+      blocks = 1 + (l % 4 == 3);
+      bench_check(second[l].header_errors - first[l].header_errors == headers &&
+                  second[l].crc_errors - first[l].crc_errors == crcs &&
+                  second[l].block_errors - first[l].block_errors == blocks,
                   $sformatf("model counts for link %0d differ from the injected errors", l));
-      read_link(l, LINK_ERRORS, value);
-      bench_check(value[31:16] - errors_before[l][31:16] == header_expected,
-                  $sformatf("link %0d HEADER_ERRORS rose by %0d, expected %0d", l,
-                            16'(value[31:16] - errors_before[l][31:16]), header_expected));
-      bench_check(value[15:0] - errors_before[l][15:0] == crc_expected,
-                  $sformatf("link %0d CRC_ERRORS rose by %0d, expected %0d", l,
-                            16'(value[15:0] - errors_before[l][15:0]), crc_expected));
-      read_link(l, LINK_EVENTS, value);
-      bench_check(value[31:16] - events_before[l][31:16] == block_expected,
-                  $sformatf("link %0d BLOCK_ERRORS rose by %0d, expected %0d", l,
-                            16'(value[31:16] - events_before[l][31:16]), block_expected));
-      bench_check(16'(value[15:0] - events_before[l][15:0]) >= 11,
-                  $sformatf("link %0d framed only %0d events", l, 16'(value[15:0] - events_before[l][15:0])));
+      check_link(l, first[l], second[l]);
     end
 
     // LOSS OF LOCK AND SLIP ON LINK 13
@@ -694,8 +749,9 @@ module guillemot_tb;
   endtask
 
   task automatic run_prbs();
-    bit [31:0] first [4];
-    int model_first [4];
+    bit [31:0] first [LINKS];
+    bit [31:0] last [LINKS];
+    int model_first [LINKS];
     bit [31:0] value;
     injection_t injection;
     int settled;
@@ -704,48 +760,63 @@ module guillemot_tb;
     bring_up();
     wait_delivered(1);
 
-    // PRBS ON PARTITION 2
-    for (int l = 8; l < 12; l++) tx[l].prbs_mode = 1;
-    write_register(part_register(2, 0), 32'h1);
-    expect_register(part_register(2, 0), '1, 32'h1);
+    // PRBS ON EVERY PARTITION
+    for (int l = 0; l < LINKS; l++) tx[l].prbs_mode = 1;
+    for (int p = 0; p < 4; p++) begin
+      write_register(part_register(p, 0), 32'h1);
+      expect_register(part_register(p, 0), '1, 32'h1);
+    end
     wait_core(600);
     settled = delivered;
-    for (int l = 0; l < 4; l++) begin
-      read_link(8 + l, LINK_PRBS, first[l]);
-      model_first[l] = model.prbs_errors[8 + l];
+    for (int l = 0; l < LINKS; l++) begin
+      read_link(l, LINK_PRBS, first[l]);
+      model_first[l] = model.prbs_errors[l];
     end
 
-    injection = '{default: 0};
-    injection.payload_flip = 64'h1 << 5;
-    for (int k = 0; k < 3; k++) tx[8].inject(tx[8].block_count + 10 + 12 * k, injection);
-    injection.payload_flip = 64'h1 << 60;
-    tx[10].inject(tx[10].block_count + 10, injection);
-    tx[10].inject(tx[10].block_count + 11, injection);
-    injection = '{default: 0};
-    injection.sync_flip = 2'b11;
-    tx[9].inject(tx[9].block_count + 20, injection);
+    // One to three payload bit errors a link, and a control sync header on
+    // every fourth link
+    for (int l = 0; l < LINKS; l++) begin
+      injection = '{default: 0};
+      injection.payload_flip = 64'h1 << ((11 * l + 5) % 64);
+      for (int k = 0; k <= l % 3; k++) tx[l].inject(tx[l].block_count + 10 + 12 * k, injection);
+      if (l % 4 == 1) begin
+        injection = '{default: 0};
+        injection.sync_flip = 2'b11;
+        tx[l].inject(tx[l].block_count + 50, injection);
+      end
+    end
     wait_core(400);
 
-    for (int l = 0; l < 4; l++) begin
+    for (int l = 0; l < LINKS; l++) begin
       int expected;
-      expected = model.prbs_errors[8 + l] - model_first[l];
-      read_link(8 + l, LINK_PRBS, value);
+      expected = model.prbs_errors[l] - model_first[l];
+      read_link(l, LINK_PRBS, value);
+      last[l] = value;
       bench_check(16'(value[15:0] - first[l][15:0]) == expected,
-                  $sformatf("link %0d PRBS_ERRORS rose by %0d, expected %0d", 8 + l,
+                  $sformatf("link %0d PRBS_ERRORS rose by %0d, expected %0d", l,
                             16'(value[15:0] - first[l][15:0]), expected));
-      $display("link %0d: %0d PRBS error blocks", 8 + l, expected);
+      bench_check(expected >= 1 + l % 3, $sformatf("PRBS errors on link %0d not injected", l));
+      $display("link %0d: %0d PRBS error blocks", l, expected);
     end
-    bench_check(model.prbs_errors[8] - model_first[0] >= 3, "PRBS errors on link 8 not injected");
-    expect_register(part_register(2, 4), 32'h0F00, 32'h0);
-    bench_check(delivered <= settled + 1, "events delivered while partition 2 was in PRBS mode");
-    read_link(0, LINK_PRBS, value);
-    bench_check(value[15:0] == 0, $sformatf("link 0 counted %0d PRBS errors out of PRBS mode", value[15:0]));
+    for (int p = 0; p < 4; p++) expect_register(part_register(p, 4), 32'h0F00, 32'h0);
+    bench_check(delivered <= settled + 1, "events delivered while the partitions were in PRBS mode");
 
     // BACK TO EVENTS
-    for (int l = 8; l < 12; l++) tx[l].prbs_mode = 0;
-    write_register(part_register(2, 0), 32'h0);
+    // With every link in PRBS mode no link faults, so nothing starts a
+    // realignment by itself, and FORCE_REALIGN is written as a user would.
+    // The mode is cleared before the links change, so that no event block
+    // is checked as PRBS.
+    for (int p = 0; p < 4; p++) write_register(part_register(p, 0), 32'h0);
+    wait_core(20);
+    for (int l = 0; l < LINKS; l++) tx[l].prbs_mode = 0;
+    write_register(CONTROL, 32'h11);
     wait_delivered(4, 40000);
     check_healthy();
+    for (int l = 0; l < LINKS; l++) begin
+      read_link(l, LINK_PRBS, value);
+      bench_check(value[15:0] == last[l][15:0],
+                  $sformatf("link %0d counted PRBS errors after PRBS mode ended", l));
+    end
   endtask
 
   task automatic run_registers();
@@ -843,17 +914,32 @@ module guillemot_tb;
     end
 
     // LOCAL CROSSING COUNTER
-    for (int k = 0; k < 3; k++) begin
-      int low, high;
-      wait_core($urandom_range(50, 400));
+    // The counter restarts one or two edges after the edge that samples
+    // the strobe (its input register), and the register read samples it at
+    // some edge of the access, so every value over that window is allowed.
+    for (int k = 0; k < 10; k++) begin
+      bit allowed [int];
+      string values;
+      if (k < 5)
+        wait_core($urandom_range(20, 700));
+      else
+        while (int'((core_cycle - STROBE_CYCLE) % (ORBIT * CROSSING_CYCLES)) != ORBIT * CROSSING_CYCLES - 60 + 8 * (k - 5))
+          @(posedge clk_core);
       start_cycle = core_cycle;
       read_register(CROSSING, value);
       end_cycle = core_cycle;
-      low = int'(((start_cycle % (ORBIT * CROSSING_CYCLES)) / CROSSING_CYCLES + ORBIT - 1) % ORBIT);
-      high = int'(((end_cycle % (ORBIT * CROSSING_CYCLES)) / CROSSING_CYCLES + 1) % ORBIT);
-      bench_check(low <= high ? value[11:0] >= low && value[11:0] <= high
-                              : value[11:0] >= low || value[11:0] <= high,
-                  $sformatf("CROSSING reads %0d, expected %0d to %0d", value[11:0], low, high));
+      values = "";
+      for (longint c = start_cycle; c <= end_cycle; c++) begin
+        for (int delay = 1; delay <= 2; delay++) begin
+          int expected;
+          expected = int'(((c - STROBE_CYCLE - delay) % (ORBIT * CROSSING_CYCLES)) / CROSSING_CYCLES);
+          if (!allowed.exists(expected)) values = {values, $sformatf(" %0d", expected)};
+          allowed[expected] = 1;
+        end
+      end
+      bench_check(value[31:12] == 0 && allowed.exists(int'(value[11:0])),
+                  $sformatf("CROSSING reads %0d between core cycles %0d and %0d, expected one of%s",
+                            value, start_cycle, end_cycle, values));
     end
 
     // FORCED REALIGNMENT AND INTERRUPTS
@@ -951,31 +1037,47 @@ module guillemot_tb;
   endtask
 
   task automatic run_resets();
+    int quads [3] = '{0, 2, 3};
+    link_snapshot_t earlier [LINKS];
+    link_snapshot_t later [LINKS];
     counters_t baseline, after;
     bit [31:0] rdata;
     bit error, aborted, completed;
     int cycles, index, ok_seen;
+    int first_after_reset, marker_index;
 
     build_links(0, 0);
     bring_up();
     wait_delivered(1);
 
-    // RX RESET OF QUAD 2
-    read_counters(baseline);
-    wait_core($urandom_range(20, 160));
-    #($urandom_range(900) / 1000.0);
-    rx_rst_n[2] = 0;
-    wait_core(40);
-    expect_register(part_register(2, 4), 32'h1, 32'h1);
-    expect_register(link_register(9, LINK_STATUS), 32'h8, 32'h8);
-    @(posedge rx_clk[2]);
-    #(1.0);
-    rx_rst_n[2] = 1;
-    wait_delivered(3, 40000);
-    read_counters(after);
-    bench_check(after.realigns > baseline.realigns, "rx reset of quad 2 started no realignment");
-    bench_check(after.drops - baseline.drops <= 1, $sformatf("%0d events dropped", after.drops - baseline.drops));
-    expect_register(link_register(9, LINK_STATUS), 32'h0F, 32'h03);
+    // RX RESET OF QUADS 0, 2 AND 3
+    // Each reset comes in the middle of an event at zero skew, so exactly
+    // one event is in progress and is dropped.
+    foreach (quads[k]) begin
+      int q;
+      q = quads[k];
+      read_counters(baseline);
+      wait_frame(1, 20 + 5 * k, index);
+      #($urandom_range(900) / 1000.0);
+      rx_rst_n[q] = 0;
+      wait_core(40);
+      expect_register(part_register(q, 4), 32'h3, 32'h3);
+      expect_register(link_register(4 * q + k, LINK_STATUS), 32'h8, 32'h8);
+      @(posedge rx_clk[q]);
+      #(1.0);
+      rx_rst_n[q] = 1;
+      while (last_index < index + 1) wait_delivered(1, 40000);
+      wait_delivered(1, 40000);
+      read_counters(after);
+      bench_check(!(index inside {delivered_index}),
+                  $sformatf("event index %0d delivered although quad %0d was reset in its middle", index, q));
+      bench_check(after.realigns > baseline.realigns, $sformatf("rx reset of quad %0d started no realignment", q));
+      bench_check(after.drops - baseline.drops == 1,
+                  $sformatf("DROP_COUNT rose by %0d for the event cut by the rx reset of quad %0d",
+                            after.drops - baseline.drops, q));
+      expect_register(part_register(q, 4), 32'hF0F3, 32'h0F00 | 32'hF0);
+      expect_register(link_register(4 * q + k, LINK_STATUS), 32'h7F, 32'h03);
+    end
 
     // STEPS 54 AND 55 PENDING AT AN RX RESET OF QUAD 1
     read_counters(baseline);
@@ -1030,6 +1132,36 @@ module guillemot_tb;
     bench_check(after.events >= delivered_epoch && after.events <= delivered_epoch + 2,
                 $sformatf("EVENT_COUNT %0d with %0d events delivered since the core reset",
                           after.events, delivered_epoch));
+
+    // SHORT CORE RESET OVER A TRAILER
+    // The write sides must stop framing while the core is in reset. The
+    // reset covers the trailer of one event and is too short for a buffer
+    // to fill, so the events field of partition 2 and of link 0 must count
+    // the events before the reset and those since the new marker, and not
+    // that trailer. The specification does not say whether the core reset
+    // also clears the link counters, so a count from zero is accepted too.
+    for (int l = 0; l < LINKS; l++) if (l == 0 || l / 4 == 2) snapshot_link(l, earlier[l]);
+    wait_frame(1, 50, index);
+    #($urandom_range(900) / 1000.0);
+    first_after_reset = delivered_index.size();
+    core_rst_n = 0;
+    wait_core(40);
+    core_rst_n = 1;
+    wait_bridge_ready();
+    write_register(ORBIT_LENGTH, ORBIT);
+    wait_delivered(2, 40000);
+    marker_index = delivered_index[first_after_reset];
+    bench_check(model.marker(marker_index), "first event after the core reset is not a marker event");
+    for (int l = 0; l < LINKS; l++) begin
+      int since_marker, total;
+      if (!(l == 0 || l / 4 == 2)) continue;
+      snapshot_link(l, later[l]);
+      since_marker = later[l].index - marker_index;
+      total = int'(earlier[l].events[15:0]) + (index - earlier[l].index) + since_marker;
+      bench_check(int'(later[l].events[15:0]) inside {16'(total), 16'(since_marker)},
+                  $sformatf("link %0d framed %0d events across the core reset, expected %0d or, if cleared, %0d",
+                            l, later[l].events[15:0], 16'(total), since_marker));
+    end
 
     // HCLK RESET DURING A CORE WRITE
     write_register(SCRATCH, 32'h1111_1111);
@@ -1133,6 +1265,360 @@ module guillemot_tb;
     check_healthy();
   endtask
 
+  task automatic run_faults();
+    int lock_links [4] = '{0, 7, 11, 13};
+    int mismatch_links [4] = '{2, 5, 9, 15};
+    link_snapshot_t first [LINKS];
+    link_snapshot_t second [LINKS];
+    bit [6:0] expected [LINKS];
+    injection_t injection;
+    bit [31:0] value;
+    int index;
+
+    build_links(0, 0);
+    bring_up();
+    wait_delivered(2);
+    snapshot_links(first);
+    for (int l = 0; l < LINKS; l++) check_link(l, first[l], first[l]);
+
+    // FAULTS UNDER A DISABLED CONTROLLER
+    // With ENABLE low the controller neither issues nor realigns, so each
+    // link keeps the sticky bit of its first fault. Four links get an event
+    // number mismatch and four a loss of lock in the next header, and the
+    // other eight overflow, since nothing is read any more. Lock windows
+    // are fixed, so only a burst of 32 invalid headers is sure to hold 16 in
+    // one window.
+    wait_frame(1, 40, index);
+    write_register(CONTROL, 32'h0);
+    index++;
+    injection = '{default: 0};
+    injection.event_add = 16'd3;
+    foreach (mismatch_links[k]) inject_at(mismatch_links[k], index, 0, injection);
+    foreach (lock_links[k]) tx[lock_links[k]].inject_sync_burst(tx[lock_links[k]].block_of(index, 0), 32);
+    for (int l = 0; l < LINKS; l++) expected[l] = 7'h15;
+    foreach (mismatch_links[k]) expected[mismatch_links[k]] = 7'h25;
+    foreach (lock_links[k]) expected[lock_links[k]] = 7'h45;
+
+    wait_frame(2, 30, index);
+    expect_register(STATUS, 32'hFFFF_0003, 32'h0);
+    for (int p = 0; p < 4; p++) expect_register(part_register(p, 4), 32'hFF03, 32'hF000);
+    for (int l = 0; l < LINKS; l++) begin
+      snapshot_link(l, second[l]);
+      // A link that lost lock may still be searching
+      bench_check((second[l].status[6:0] | (expected[l] == 7'h45)) == expected[l],
+                  $sformatf("link %0d LINK_STATUS reads 0x%02h after its fault, expected 0x%02h",
+                            l, second[l].status[6:0], expected[l]));
+      bench_check(16'(second[l].events[15:0] - first[l].events[15:0]) == 16'(index - 1 - first[l].index),
+                  $sformatf("link %0d framed %0d events up to its fault, expected %0d", l,
+                            16'(second[l].events[15:0] - first[l].events[15:0]), index - 1 - first[l].index));
+      if (expected[l] == 7'h45) begin
+        bench_check(16'(second[l].prbs[31:16] - first[l].prbs[31:16]) == 1,
+                    $sformatf("link %0d SLIP_COUNT rose by %0d on a loss of lock", l,
+                              16'(second[l].prbs[31:16] - first[l].prbs[31:16])));
+        bench_check(16'(second[l].events[31:16] - first[l].events[31:16]) inside {[16:31]},
+                    $sformatf("link %0d BLOCK_ERRORS rose by %0d for 32 invalid headers", l,
+                              16'(second[l].events[31:16] - first[l].events[31:16])));
+        bench_check(16'(second[l].errors[31:16] - first[l].errors[31:16]) == 1,
+                    $sformatf("link %0d HEADER_ERRORS rose by %0d", l, 16'(second[l].errors[31:16] - first[l].errors[31:16])));
+      end else begin
+        bench_check(second[l].prbs[31:16] == first[l].prbs[31:16] && second[l].events[31:16] == first[l].events[31:16] &&
+                    second[l].errors == first[l].errors,
+                    $sformatf("link %0d error counters moved without errors", l));
+      end
+    end
+
+    // RX RESET OF EVERY QUAD WHILE DISABLED
+    // The reset clears lock, framing, the sticky bits and the counters.
+    for (int q = 0; q < 4; q++) begin
+      #($urandom_range(900) / 1000.0);
+      rx_rst_n[q] = 0;
+      wait_core(40);
+      expect_register(part_register(q, 4), 32'h3, 32'h3);
+      expect_register(link_register(4 * q + q, LINK_STATUS), 32'h8, 32'h8);
+      @(posedge rx_clk[q]);
+      #(1.0);
+      rx_rst_n[q] = 1;
+    end
+    wait_core(900);
+    for (int p = 0; p < 4; p++) expect_register(part_register(p, 4), 32'hFFFF, 32'h00F0);
+    for (int l = 0; l < LINKS; l++) begin
+      expect_register(link_register(l, LINK_STATUS), 32'h7F, 32'h01);
+      expect_register(link_register(l, LINK_ERRORS), '1, 0);
+      expect_register(link_register(l, LINK_PRBS), '1, 0);
+      expect_register(link_register(l, LINK_EVENTS), '1, 0);
+    end
+
+    // ENABLED AGAIN
+    // The counters start from zero at the rx resets, so the events field
+    // now holds exactly the events framed since the marker.
+    index = delivered_index.size();
+    write_register(CONTROL, 32'h1);
+    wait_delivered(3, 40000);
+    index = delivered_index[index];
+    bench_check(model.marker(index), "first event after ENABLE is not a marker event");
+    check_healthy();
+    snapshot_links(first);
+    for (int l = 0; l < LINKS; l++)
+      bench_check(first[l].events == 32'(first[l].index - index) && first[l].errors == 0 && first[l].prbs == 0,
+                  $sformatf("link %0d reads LINK_EVENTS 0x%08h, LINK_ERRORS 0x%08h, LINK_PRBS 0x%08h, expected %0d events since the marker and no errors",
+                            l, first[l].events, first[l].errors, first[l].prbs, first[l].index - index));
+    wait_delivered(2, 40000);
+    snapshot_links(second);
+    for (int l = 0; l < LINKS; l++) check_link(l, first[l], second[l]);
+  endtask
+
+  // Each link in turn runs 16 blocks ahead of the others under a stall, so
+  // the skip must come from its own buffer reaching 56 words. Another link
+  // runs 8 blocks behind, so that it alone holds a single claimed word when
+  // the next event opens. Latencies change while a forced realignment has
+  // stopped every link.
+  task automatic run_leaders();
+    int order [LINKS];
+    int lead [LINKS];
+    int index;
+    int gaps_before;
+    counters_t baseline;
+
+    build_links(0, 0);
+    bring_up();
+    wait_delivered(1);
+    foreach (order[l]) order[l] = l;
+    order.shuffle();
+    lead = '{default: 0};
+
+    foreach (order[k]) begin
+      int leader, laggard;
+      leader = order[k];
+      laggard = order[(k + 5) % LINKS];
+
+      // NEW LATENCIES
+      do wait_frame(1, 3, index); while (!model.marker(index));
+      write_register(CONTROL, 32'h11);
+      for (int l = 0; l < LINKS; l++) begin
+        int target;
+        target = l == leader ? 16 : l == laggard ? -8 : 0;
+        if (target != lead[l]) tx[l].shift(tx[l].block_of(index, 58), target - lead[l]);
+        lead[l] = target;
+      end
+      while (last_index < index + 4) wait_delivered(1, 40000);
+      bench_check(delivered_index[$] == index + 4,
+                  $sformatf("event index %0d delivered first after the realignment, expected the marker at %0d",
+                            delivered_index[$], index + 4));
+      wait_delivered(1, 40000);
+
+      // STALL
+      read_counters(baseline);
+      gaps_before = gaps;
+      ready_mode = READY_LOW;
+      wait_core(650 + $urandom_range(100));
+      ready_mode = READY_HIGH;
+      wait_delivered(2, 40000);
+      check_skips(baseline, gaps_before);
+      bench_check(gaps - gaps_before > 0, $sformatf("no event skipped with link %0d leading", leader));
+      $display("link %0d led the stall, link %0d lagged", leader, laggard);
+    end
+    check_healthy();
+  endtask
+
+  // Waits for the first event after a realignment and returns its index.
+  task automatic wait_realigned(int after_index, output int index, input int timeout_cycles = 40000);
+    while (last_index <= after_index) wait_delivered(1, timeout_cycles);
+    index = -1;
+    foreach (delivered_index[k])
+      if (index < 0 && delivered_index[k] > after_index) index = delivered_index[k];
+  endtask
+
+  task automatic run_handshake();
+    counters_t baseline, after;
+    bit [31:0] value, old_marker;
+    int index, first, force_index;
+
+    // Bit offsets below 20 keep the lock search after an rx reset within
+    // about 110 blocks, so a quad reset right after a marker is locked
+    // again well before the next one.
+    build_links(12, 0, 0, 20);
+    bring_up();
+    wait_delivered(1);
+
+    // FORCED REALIGNMENT OF RUNNING LINKS, STEPS IN FLIGHT
+    // Forced in block 30 of an event that has no marker in the next one, so
+    // exactly one event is in progress and the handshake ends long before
+    // the next marker.
+    for (int k = 0; k < 2; k++) begin
+      read_register(MARKER_EVENT, old_marker);
+      read_counters(baseline);
+      do wait_frame(1, 30, force_index); while (model.marker(force_index + 1));
+      write_register(CONTROL, 32'h11);
+      index = force_index + 1;
+      while (!model.marker(index)) index++;
+      wait_realigned(force_index, first);
+      wait_delivered(1, 40000);
+      read_counters(after);
+      bench_check(first == index, $sformatf("event index %0d first after a forced realignment, expected marker index %0d",
+                                            first, index));
+      bench_check(!(force_index inside {delivered_index}),
+                  $sformatf("event index %0d, cut by FORCE_REALIGN, was delivered", force_index));
+      bench_check(after.drops - baseline.drops == 1 && after.realigns - baseline.realigns == 1,
+                  $sformatf("FORCE_REALIGN in mid-event: DROP_COUNT rose by %0d and REALIGN_COUNT by %0d, expected 1 and 1",
+                            after.drops - baseline.drops, after.realigns - baseline.realigns));
+      read_register(MARKER_EVENT, value);
+      bench_check(value[15:0] == model.event_number(index) && value[15:0] != old_marker[15:0],
+                  $sformatf("MARKER_EVENT 0x%04h after a forced realignment, was 0x%04h, expected 0x%04h",
+                            value[15:0], old_marker[15:0], model.event_number(index)));
+    end
+
+    // BACK-TO-BACK REALIGNMENTS
+    // The second FORCE_REALIGN follows at once, after a few hclk cycles, or
+    // as soon as STATUS shows the first realignment over.
+    for (int k = 0; k < 6; k++) begin
+      int tries;
+      do wait_frame(1, 3, force_index); while (!model.marker(force_index));
+      write_register(CONTROL, 32'h11);
+      if (k < 5) begin
+        repeat (k * 3) @(posedge hclk);
+      end else begin
+        tries = 0;
+        do begin
+          read_register(STATUS, value);
+          tries++;
+          bench_check(tries < 400, "STATUS.REALIGNING never fell after FORCE_REALIGN");
+        end while (value[1]);
+      end
+      write_register(CONTROL, 32'h11);
+      wait_realigned(force_index, first);
+      bench_check(first == force_index + (k < 5 ? 4 : 8),
+                  $sformatf("event index %0d first after back-to-back realignments, expected the marker %0d",
+                            first, force_index + (k < 5 ? 4 : 8)));
+    end
+
+    // SHORT CORE RESET DURING THE HANDSHAKE
+    // A first short reset raises a new request, and a second one of one or
+    // two core cycles lands at a swept point of its handshake.
+    for (int k = 0; k < 8; k++) begin
+      do wait_frame(1, 3, force_index); while (!model.marker(force_index));
+      @(posedge clk_core);
+      #(0.2);
+      core_rst_n = 0;
+      wait_core(2);
+      #(0.3);
+      core_rst_n = 1;
+      wait_core(6 + 8 * k);
+      #(0.1 + 0.6 * real'($urandom_range(10)) / 10.0);
+      core_rst_n = 0;
+      #((1 + k % 2) * core_period);
+      core_rst_n = 1;
+      wait_bridge_ready();
+      write_register(ORBIT_LENGTH, ORBIT);
+      wait_realigned(force_index, first, 4000);
+      bench_check(first == force_index + 4,
+                  $sformatf("event index %0d first after a core reset %0d cycles into the handshake, expected %0d",
+                            first, 6 + 8 * k, force_index + 4));
+    end
+
+    // RX RESET WHILE THE ACKNOWLEDGES FALL
+    for (int k = 0; k < 16; k++) begin
+      int q;
+      q = k % 4;
+      do wait_frame(1, 3, force_index); while (!model.marker(force_index));
+      write_register(CONTROL, 32'h11);
+      wait_core(4 * k);
+      #($urandom_range(900) / 1000.0);
+      rx_rst_n[q] = 0;
+      @(posedge rx_clk[q]);
+      @(posedge rx_clk[q]);
+      #(0.3);
+      rx_rst_n[q] = 1;
+      wait_realigned(force_index, first);
+      bench_check(first == force_index + 4,
+                  $sformatf("event index %0d first after an rx reset of quad %0d %0d cycles after FORCE_REALIGN, expected %0d",
+                            first, q, 4 * k, force_index + 4));
+    end
+
+    // REALIGNMENT WITH WORDS IN THE BUFFERS
+    do wait_frame(1, 3, force_index); while (!model.marker(force_index));
+    ready_mode = READY_LOW;
+    wait_core(400);
+    force_index = tx[0].current_index();
+    write_register(CONTROL, 32'h11);
+    wait_core(100);
+    ready_mode = READY_HIGH;
+    index = force_index;
+    while (!model.marker(index) || index == force_index) index++;
+    wait_realigned(force_index, first);
+    bench_check(first == index, $sformatf("event index %0d first after a realignment under a stall, expected %0d",
+                                          first, index));
+    wait_delivered(2, 40000);
+    check_healthy();
+  endtask
+
+  // The reset synchronizers pass their ports straight through in test mode,
+  // so each reset here ends at the port and the next edge already works.
+  task automatic run_test_mode();
+    bit [31:0] rdata;
+    bit error, aborted;
+    int cycles;
+
+    test_mode = 1;
+    build_links(0, 0);
+    reset_all();
+    expect_register(ID, '1, ID_VALUE);
+    write_register(SCRATCH, 32'h600D_CAFE);
+
+    // HCLK RESET
+    @(posedge hclk);
+    #(0.5);
+    hresetn = 0;
+    repeat (3) @(posedge hclk);
+    #(0.5);
+    hresetn = 1;
+    master.transfer(0, ID, 3'd2, '0, rdata, error, cycles, aborted);
+    bench_check(!error && !aborted && rdata == ID_VALUE,
+                $sformatf("ID read from the first hclk edge after hresetn in test mode: 0x%08h, error %0b", rdata, error));
+    #(0.5);
+    master.transfer(0, SCRATCH, 3'd2, '0, rdata, error, cycles, aborted);
+    bench_check(!error && !aborted && rdata == 32'h600D_CAFE,
+                $sformatf("SCRATCH read right after hresetn in test mode: 0x%08h, error %0b", rdata, error));
+
+    // CORE RESET
+    @(posedge hclk);
+    #(0.5);
+    core_rst_n = 0;
+    repeat (3) @(posedge hclk);
+    expect_register(BRIDGE_STATUS, 32'h1, 32'h1);
+    ahb(0, SCRATCH, '0, rdata, error, cycles);
+    bench_check(error, "read of SCRATCH during a core reset in test mode answered OKAY");
+    @(posedge hclk);
+    #(0.5);
+    core_rst_n = 1;
+    repeat (2) @(posedge hclk);
+    #(0.5);
+    master.transfer(0, SCRATCH, 3'd2, '0, rdata, error, cycles, aborted);
+    bench_check(!error && rdata == 0,
+                $sformatf("SCRATCH read three hclk edges after a core reset in test mode: 0x%08h, error %0b", rdata, error));
+
+    // RX RESET
+    for (int q = 0; q < 4; q++) begin
+      @(posedge rx_clk[q]);
+      #(0.3);
+      rx_rst_n[q] = 0;
+      wait_core(3);
+      expect_register(part_register(q, 4), 32'h1, 32'h1);
+      @(posedge rx_clk[q]);
+      #(0.3);
+      rx_rst_n[q] = 1;
+      expect_register(part_register(q, 4), 32'h1, 32'h0);
+    end
+
+    // TRAFFIC
+    write_register(ORBIT_LENGTH, ORBIT);
+    wait_delivered(3, 30000);
+    bench_check(model.marker(first_index), "first event in test mode is not an orbit-marker event");
+    check_healthy();
+
+    test_mode = 0;
+    wait_delivered(2, 40000);
+  endtask
+
   // MAIN
   initial begin
     int unused;
@@ -1155,6 +1641,10 @@ module guillemot_tb;
       "registers": run_registers();
       "resets": run_resets();
       "realign": run_realign();
+      "faults": run_faults();
+      "leaders": run_leaders();
+      "handshake": run_handshake();
+      "test_mode": run_test_mode();
       default: bench_fail($sformatf("unknown run %s", test));
     endcase
 

@@ -34,6 +34,14 @@ package link_transmitter_pkg;
 
     injection_t injections [longint];
 
+    // LATENCY CHANGE
+    // A link can drop blocks (it then runs ahead of the others) or insert
+    // idles (it falls behind), as a PHY does when it comes back from a
+    // relock with another latency.
+    longint shift_at;
+    int shift_blocks;          // positive drops, negative inserts idles
+    int idle_fill;
+
     function new(int link, guillemot_model model, int bit_offset, int skew_blocks, int lead_blocks);
       this.link = link;
       this.model = model;
@@ -49,6 +57,14 @@ package link_transmitter_pkg;
       stream_bits = bit_offset;
       last_word_index = -1;
       last_word_end = -1;
+      shift_at = -1;
+      shift_blocks = 0;
+      idle_fill = 0;
+    endfunction
+
+    function void shift(longint block, int blocks);
+      shift_at = block;
+      shift_blocks = blocks;
     endfunction
 
     function automatic longint block_of(int index, int position);
@@ -82,6 +98,17 @@ package link_transmitter_pkg;
         payload[i] = value;
       end
       return payload;
+    endfunction
+
+    function automatic bit [63:0] scramble(bit [63:0] plain);
+      bit [63:0] scrambled;
+      for (int i = 0; i < 64; i++) begin
+        bit value;
+        value = plain[i] ^ scrambler[38] ^ scrambler[57];
+        scrambler = {scrambler[56:0], value};
+        scrambled[i] = value;
+      end
+      return scrambled;
     endfunction
 
     function automatic bit [65:0] make_block(output int index, output int position);
@@ -124,15 +151,7 @@ package link_transmitter_pkg;
       end
       plain[7:0] ^= sync == SYNC_CONTROL ? injection.type_flip : 8'h00;
 
-      // SCRAMBLER
-      for (int i = 0; i < 64; i++) begin
-        bit value;
-        value = plain[i] ^ scrambler[38] ^ scrambler[57];
-        scrambler = {scrambler[56:0], value};
-        scrambled[i] = value;
-      end
-
-      scrambled ^= injection.payload_flip;
+      scrambled = scramble(plain) ^ injection.payload_flip;
       sync ^= injection.sync_flip;
       block_count++;
       return {scrambled, sync};
@@ -147,6 +166,22 @@ package link_transmitter_pkg;
         int index, position;
         bit [65:0] block;
         int slip;
+
+        // Dropped blocks never reach the model, so its descrambler sees
+        // the same break in the stream as the receiver.
+        if (block_count == shift_at && shift_blocks != 0) begin
+          if (shift_blocks > 0) repeat (shift_blocks) void'(make_block(index, position));
+          else idle_fill = -shift_blocks;
+          shift_blocks = 0;
+        end
+        if (idle_fill > 0) begin
+          block = {scramble(64'(TYPE_IDLE)), SYNC_CONTROL};
+          model.receive_block(link, block, -1, -1);
+          stream[stream_bits +: 66] = block;
+          stream_bits += 66;
+          idle_fill--;
+          continue;
+        end
 
         slip = injections.exists(block_count) ? injections[block_count].slip_bits : 0;
         for (int i = 0; i < slip; i++) begin
