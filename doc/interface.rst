@@ -537,4 +537,6 @@ Test ports
 ``test_mode`` high bypasses the reset synchronizers and makes clock gates follow
 ``scan_en``. ``scan_en`` high shifts the chains from ``scan_in`` to ``scan_out``,
 one bit per test clock. Each chain lies in one clock tree and holds at most 500
-flops.
+flops. In a partition, bits 0 to 2 carry ``clk_core`` chains and bits 3 to 9
+``rx_clk`` chains. At the top, bits 10p to 10p+9 are partition p's, bits 40 to
+58 carry ``clk_core`` chains and bit 59 the ``hclk`` chain.

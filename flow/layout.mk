@@ -156,28 +156,43 @@ check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(LAYOUT_DIR)/$(1
   CHECK_LEFS=$(PARTITION_VIEWS)/link_partition.lef \
   $(ROUTER) -exit $(FLOORPLAN_CHECK)
 
+# EARLY SIGN-OFF
+# CI places the top when TOP_EARLY_STAGE is place. With synth, the top is
+# judged on its netlist, with the partition views that its sign-off
+# configuration names.
+SIGNOFF ?= signoff
+TOP_EARLY_STAGE ?= place
+PARTITION_DEF = $(BUILD_DIR)/link_partition/place/link_partition.def
+TOP_DEF       = $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def
+TOP_EARLY_INPUT = $(if $(filter synth,$(TOP_EARLY_STAGE)),$(TOP_NETLIST) $(PARTITION_VIEWS)/link_partition.lef,$(TOP_DEF))
+
 .PHONY: floorplan-partition place-partition timing-partition route-partition views-partition \
   floorplan-top place-top timing-top early-partition early-top check-floorplan FORCE
 floorplan-partition: $(PARTITION_RESULTS)/2_floorplan.odb
-place-partition: $(BUILD_DIR)/link_partition/place/link_partition.def
+place-partition: $(PARTITION_DEF)
 timing-partition: $(BUILD_DIR)/link_partition/place/timing.log
 route-partition: $(BUILD_DIR)/link_partition/route/macro_ends.rpt
 views-partition: $(PARTITION_VIEWS)/link_partition.lef
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
-place-top: $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def
+place-top: $(TOP_DEF)
 timing-top: $(BUILD_DIR)/guillemot_cti/place/timing.log
 
-early-partition: $(BUILD_DIR)/link_partition/place/link_partition.def
-	signoff run $(REPO_DIR)/signoff/link_partition.toml --early $<
+early-partition: $(PARTITION_DEF)
+	$(SIGNOFF) run $(REPO_DIR)/signoff/link_partition.toml -j $(LAYOUT_CORES) \
+	  --out $(BUILD_DIR)/link_partition/early --early $<
 
-early-top: $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def
-	signoff run $(REPO_DIR)/signoff/guillemot_cti.toml --early $<
+early-top: $(TOP_EARLY_INPUT)
+	$(SIGNOFF) run $(REPO_DIR)/signoff/guillemot_cti.toml -j $(LAYOUT_CORES) \
+	  --out $(BUILD_DIR)/guillemot_cti/early --early $<
 
-# Both levels are checked before the target fails, so one run shows every miss
-check-floorplan: $(BUILD_DIR)/link_partition/place/link_partition.def $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def
+# Both levels are checked before the target fails, so one run shows every
+# miss. The top is checked only where its DEF has been built.
+check-floorplan: $(PARTITION_DEF) $(if $(filter place,$(TOP_EARLY_STAGE)),$(TOP_DEF))
 	status=0; \
-	$(call check_floorplan,link_partition,$(word 1,$^)) || status=1; \
-	$(call check_floorplan,guillemot_cti,$(word 2,$^)) || status=1; \
+	$(call check_floorplan,link_partition,$(PARTITION_DEF)) || status=1; \
+	if [ -f $(TOP_DEF) ]; then \
+	  $(call check_floorplan,guillemot_cti,$(TOP_DEF)) || status=1; \
+	fi; \
 	exit $$status
 
 FORCE:

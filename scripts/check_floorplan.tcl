@@ -86,9 +86,13 @@ figure core_um [format "%.2f x %.2f" $core_width $core_height]
 figure cell_area_um2 [format %.1f $cell_area]
 figure macro_area_um2 [format %.1f $macro_area]
 if {$level eq "link_partition"} {
+  # The outline is set at the target, and taps and repair buffers add up
+  # to a few percent during placement.
   set target [dict get $config PARTITION_UTILIZATION]
-  figure utilization [format %.3f $utilization] [format "%.2f to %.2f" [expr {$target - 0.12}] [expr {$target + 0.12}]] \
-    [expr {abs($utilization - $target) <= 0.12}]
+  set low [expr {$target - 0.01}]
+  set high [expr {$target + 0.04}]
+  figure utilization [format %.3f $utilization] [format "%.2f to %.2f" $low $high] \
+    [expr {$utilization >= $low && $utilization <= $high}]
   set aspect [expr {$core_height / $core_width}]
   figure aspect_height_to_width [format %.3f $aspect] "2.00 +- 0.02" [expr {abs($aspect - 2.0) <= 0.02}]
 } else {
@@ -166,9 +170,11 @@ figure scan_enables_unconnected $enables_tied 0 [expr {$enables_tied == 0}]
 # inverters of the repair and the SI pins of the flops, and its length is
 # counted.
 proc chain_step {net depth} {
+  global chain_flop
   foreach iterm [$net getITerms] {
     if {[regexp {^SDF} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [[[$iterm getInst] findITerm QN] getNet]
+      set chain_flop [$iterm getInst]
+      return [[$chain_flop findITerm QN] getNet]
     }
   }
   if {$depth == 0} {
@@ -193,14 +199,18 @@ set chain_limit [dict get $config SCAN_CHAIN_LENGTH]
 set chained 0
 set longest 0
 set chains 0
+set scan_ports 0
+set synchronizer_ends 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
     continue
   }
+  incr scan_ports
   set net [$bterm getNet]
   set length 0
+  set chain_flop ""
   while {$net != "NULL" && $length <= $scan} {
-    set net [chain_step $net 12]
+    set net [chain_step $net 40]
     if {$net eq ""} {
       break
     }
@@ -210,11 +220,15 @@ foreach bterm [$block getBTerms] {
     incr chains
     incr chained $length
     set longest [expr {max($longest, $length)}]
+    if {[string match {*.stage1*} [$chain_flop getName]]} {
+      incr synchronizer_ends
+    }
   }
 }
-figure scan_chains $chains
+figure scan_chains "$chains on $scan_ports scan_in ports"
 figure scan_flops_on_chains "$chained of $scan" "all" [expr {$chained == $scan}]
 figure longest_scan_chain $longest "at most $chain_limit" [expr {$longest <= $chain_limit}]
+figure chains_ending_on_stage1 $synchronizer_ends 0 [expr {$synchronizer_ends == 0}]
 
 # MACROS AND HALOS
 set halo_x [dict get $config MACRO_ROWS_HALO_X]

@@ -12,8 +12,7 @@ set_max_delay 891 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # Inside each partition the rx_clk_N and clk_core trees meet only behind
-# synchronizers, and a scan port timed against one tree reaches the other.
-# These paths are bounded to one core period.
+# synchronizers. These paths are bounded to one core period.
 foreach quad {0 1 2 3} {
     # Asynchronous crossing into the core clock, bounded to one core period.
     set_max_delay 891 -ignore_clock_latency -from [get_clocks rx_clk_$quad] -to [get_clocks clk_core]

@@ -18,3 +18,12 @@ source $sdc_dir/scan.sdc
 # EXCEPTIONS
 source $sdc_dir/resets.sdc
 source $sdc_dir/crossings.sdc
+
+# scan_en is held low here, so scan data is never captured, but the
+# scan flops' setup arcs from SI are unconditional. The setup check from the
+# scan inputs is cut, and hold is kept because sign-off requires a clocked
+# port to keep its hold check. The shift mode times them at the test clock.
+set_false_path -setup -from [get_ports scan_in*]
+# Nothing samples the scan outputs in functional mode. Setup only is cut, for
+# the same reason.
+set_false_path -setup -to [get_ports scan_out*]

@@ -10,15 +10,18 @@ source $sdc_dir/top_ports.sdc
 source $sdc_dir/scan.sdc
 
 # TEST PINS
-# The layout leaves scan_en and test_mode free, so that the shift paths get
-# hold repair and scan_en gets a buffer tree. Both pins are static while the
-# clocks run, so they arrive with the clock edge of every tree.
+# The layout leaves scan_en and test_mode free, so that scan_en gets a buffer
+# tree and the shift paths get hold repair. The zero input delay only marks
+# the pins as timed, and their paths are set by the bound below.
 set test_pins [get_ports {scan_en test_mode}]
-foreach clock {clk_core rx_clk} {
-    set test_clock [at_mean_arrival $clock]
-    set_input_delay {*}$test_clock -add_delay 0 $test_pins
-}
+set_input_delay 0 -clock clk_core $test_pins
 
 # EXCEPTIONS
 source $sdc_dir/resets.sdc
 source $sdc_dir/crossings.sdc
+
+# Both test pins are static in every mode, where sign-off holds them by case
+# analysis, so they are bounded as asynchronous inputs to one core period.
+set_max_delay 891 -ignore_clock_latency -from $test_pins
+# Static pins have no hold relation to any clock, so hold is cut.
+set_false_path -hold -from $test_pins

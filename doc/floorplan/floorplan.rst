@@ -21,23 +21,28 @@ and adds the four deskew buffers.
    * - Quantity
      - Value
    * - Cell area (flops as SDFH/SDFL)
-     - 2,778 um2
+     - 2,747 um2
    * - Deskew buffers (4 x 8.36 x 28.0 um)
      - 936 um2
    * - Core at 54% utilization
-     - 6,878 um2, 58.6 x 117.3 um
-   * - Least band height (28.0 um macro, two 2 um halos, two rows)
-     - 32.54 um
-   * - Core used (484 rows, 1,206 sites)
-     - 65.12 x 130.68 um
+     - 6,821 um2, 58.4 x 116.8 um
+   * - Least band height (28.0 um macro, one 1 um end halo)
+     - 29.0 um
+   * - Core used (436 rows, 1,082 sites)
+     - 58.43 x 117.72 um
    * - Die (1.08 um margin)
-     - 67.284 x 132.84 um
+     - 60.588 x 119.88 um
 
-At 54% the four bands would be 29.3 um high, which leaves no room for the
-halos at the macro ends. The height is raised to four least bands instead,
-so the core runs at 44% before placement and 46% after it. We keep the
-raise because the halo strips at the macro ends already carry the most
-east-west traffic (see the global route record in ``runs/``).
+The row count is rounded up to a multiple of four, so the core runs at 53.5%
+before placement. Taps and repair buffers take it to 56% after placement.
+
+Each band is 29.43 um high. The buffers of two neighbouring bands stand in
+different columns, so their end halos may overlap, and a band must hold only
+its buffer and one end halo. The halo is 1 um at the buffer ends (north and
+south) and 2 um on the east and west faces, where the pins are. With the
+buffer centred in its band, the ends of two buffers that follow each other
+are 1.43 um apart in y. Wires that pass both columns run in these strips, and
+the global route record in ``runs/`` gives their usage.
 
 The buffers stand in two columns, links 0 and 2 in the west one and links 1
 and 3 one stagger (12 um, 11.99 um on the site grid) further east. The pair is
@@ -82,20 +87,20 @@ pins land on the top's tracks.
      - 5 um on the y grid
      - 4.32 um
    * - Partition pitch
-     - 132.84 + 10 um, rounded up to the y grid
-     - 144.72 um (11.88 um channels)
+     - 119.88 + 10 um, rounded up to the y grid
+     - 131.76 um (11.88 um channels)
    * - Die height
-     - 2 x 4.32 + 3 x 144.72 + 132.84
-     - 575.64 um
+     - 2 x 4.32 + 3 x 131.76 + 119.88
+     - 523.80 um
    * - Tile west edge
-     - 5.184 + 67.284 + 10 um, on the site grid
-     - 82.512 um (10.04 um channel)
+     - 5.184 + 60.588 + 10 um, on the site grid
+     - 75.816 um (10.04 um channel)
    * - Die width
      - twice the tile west edge
-     - 165.024 um
+     - 151.632 um
    * - Tile
      - north-east quarter
-     - (82.512, 287.82) to (165.024, 575.64)
+     - (75.816, 261.90) to (151.632, 523.80)
 
 The placed top is in ``top_placed.png`` and the horizontal routing usage of
 the placed partition in ``partition_horizontal_usage.png``.
@@ -148,6 +153,51 @@ The V6 cuts are given a pitch of 0.08 um and the V8 cuts 0.114 um, because
 the default via arrays break the spacing and wire rules of the kit. IR drop
 against the 2.3% budget has not been analysed yet.
 
+Scan chains
+-----------
+
+The swap script replaces every DFFHQN and DFFLQN by its scan twin after the
+floorplan and stitches the chains by name, falling-edge flops first.
+``SCAN_CHAINS`` in each level's ``config.mk`` gives the chains of each clock
+in the order of the free scan ports, and the top's ``scan.sdc`` times every
+bit against the clock of its chain, so the two must change together. Where
+a chain would end on the first stage of a synchronizer, its last other flop
+is moved to the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Flops
+     - Chains
+     - Ports
+     - Longest
+   * - Partition
+     - ``clk_core``
+     - 1,042
+     - 3
+     - ``scan_in[2:0]``
+     - 348
+   * - Partition
+     - ``rx_clk``
+     - 2,843
+     - 7
+     - ``scan_in[9:3]``
+     - 407
+   * - Top
+     - ``clk_core``
+     - 6,730
+     - 19
+     - ``scan_in[58:40]``
+     - 355
+   * - Top
+     - hclk
+     - 88
+     - 1
+     - ``scan_in[59]``
+     - 88
+
 Checks
 ------
 
@@ -155,12 +205,13 @@ Checks
 ``config.mk`` and prints each figure with its limit. It exits non-zero on any
 miss. The limits it holds are these:
 
-- Partition utilization within 0.12 of the target and a 1:2 core, top
-  utilization of the free area at most 0.70.
+- Partition utilization from 0.01 under to 0.04 over the target and a 1:2
+  core, top utilization of the free area at most 0.70.
 - Signal wires and pins at most on M5 (partition) or M7 (top), supply pins on
   M5 or M9.
 - No plain flops left, every scan enable connected, every scan flop on a
-  chain of at most ``SCAN_CHAIN_LENGTH`` flops.
+  chain of at most ``SCAN_CHAIN_LENGTH`` flops, and no chain that ends on the
+  first stage of a synchronizer.
 - No cell in a macro halo, every macro fixed, each deskew buffer MY in its own
   band with the stagger of ``MACRO_COLUMN_STAGGER``.
 - Top partitions R0 in order, 4.5 to 5.5 um from the west edge, channels of

@@ -27,6 +27,9 @@ export TOP_CORE_MARGIN    = 1.08
 export PRE_FLOORPLAN_TCL  = $(LAYOUT_DIR)/guillemot_cti/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scripts/scan_swap.tcl
 export SCAN_CHAIN_LENGTH  = 500
+# The top's own twenty ports: about 6,750 clk_core flops on nineteen chains
+# and the hclk flops on one. scan.sdc times the ports in this order.
+export SCAN_CHAINS        = clk_core 19 hclk 1
 export FOOTPRINT_TCL      = $(LAYOUT_DIR)/scripts/top_pins.tcl
 
 # MACROS AND TAPS

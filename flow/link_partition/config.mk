@@ -24,14 +24,19 @@ export PARTITION_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL     = $(LAYOUT_DIR)/link_partition/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(LAYOUT_DIR)/scripts/scan_swap.tcl
 export SCAN_CHAIN_LENGTH     = 500
+# Ten ports: 1,042 clk_core flops on three chains and 2,843 rx_clk flops on
+# seven. constraints/guillemot_cti/scan.sdc times the ports in this order.
+export SCAN_CHAINS           = clk_core 3 rx_clk 7
 export FOOTPRINT_TCL         = $(LAYOUT_DIR)/scripts/partition_pins.tcl
 
 # MACROS AND TAPS
 export MACRO_PLACEMENT_TCL  = $(LAYOUT_DIR)/scripts/partition_macros.tcl
 export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/scripts/check_macros.tcl
-export MACRO_PLACE_HALO     = 2 2
+# The pins are on the long east face, so the ends need less halo than the
+# sides and 1 um lets four bands fit the core at 54%.
+export MACRO_PLACE_HALO     = 2 1
 export MACRO_ROWS_HALO_X    = 2
-export MACRO_ROWS_HALO_Y    = 2
+export MACRO_ROWS_HALO_Y    = 1
 export MACRO_COLUMN_STAGGER = 12.0
 
 # POWER

@@ -44,6 +44,21 @@ for name, x0, y0, x1, y1 in macros:
         cells = [usage[(c, r)] / capacity for c in range(x0 // gcell - 1, x1 // gcell + 2)
                  for r in (row, row + (1 if end == "north" else -1))]
         print(f"{name:40s} {end:6s} {sum(cells) / len(cells):6.2f} {max(cells):6.2f}")
+
+# CROSSING STRIPS
+# Wires that pass both columns run between the ends of two buffers that
+# follow each other in y, or beyond the first and last buffer.
+left = min(m[1] for m in macros) // gcell - 1
+right = max(m[3] for m in macros) // gcell + 1
+ends = sorted(macros, key=lambda m: m[2])
+strips = [("south of " + ends[0][0], 0, ends[0][2])]
+strips += [(f"{low[0]} to {high[0]}", low[4], high[2]) for low, high in zip(ends, ends[1:])]
+strips.append(("north of " + ends[-1][0], ends[-1][4], die[3]))
+print(f"{'strip':60s} {'um':>5s} {'mean':>6s} {'peak':>6s}")
+for name, bottom, top in strips:
+    cells = [usage[(c, r)] / capacity for c in range(left, right + 1)
+             for r in range(bottom // gcell, (top - 1) // gcell + 1)]
+    print(f"{name:60s} {(top - bottom) / 1000:5.2f} {sum(cells) / len(cells):6.2f} {max(cells):6.2f}")
 everything = [usage[(c, r)] / capacity for c in range(columns) for r in range(rows)]
 print(f"{'whole partition':40s} {'':6s} {sum(everything) / len(everything):6.2f} {max(everything):6.2f}")
 

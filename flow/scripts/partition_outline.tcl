@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
 }
 
 # CORE OUTLINE
-# A 1:2 core, long side north-south, at the target utilization. Four bands
-# must each hold one macro with its halo and a row of clearance on both sides.
+# A 1:2 core, long side north-south, at the target utilization. Buffers of
+# neighbouring bands stand in different columns, so their end halos may
+# overlap. Each band must hold its buffer and one end halo, which keeps a
+# halo of routing space between the ends of any two buffers.
 foreach library [$db getLibs] {
   set site [$library findSite $::env(PLACE_SITE)]
   if {$site != "NULL"} {
@@ -42,7 +44,7 @@ set core_width [expr {sqrt($core_area / 2.0)}]
 set core_height [expr {2.0 * $core_width}]
 
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set band_minimum [expr {$macro_height + 2 * $halo_y + 2 * $row_height}]
+set band_minimum [expr {$macro_height + $halo_y}]
 if {$core_height < 4 * $band_minimum} {
   puts "Outline: height raised from [format %.2f $core_height] um to fit four bands"
   set core_height [expr {4 * $band_minimum}]

@@ -81,10 +81,10 @@ foreach inst [$block getInsts] {
 puts "Scan swap: $swapped flops swapped, $kept asynchronous flops and latches kept"
 
 # CHAIN COUNT
-# Each clock gets its own chains of at most SCAN_CHAIN_LENGTH flops. Where
-# that needs more chains than there are scan ports, the clock whose chains
-# grow least takes one chain fewer, and the overrun is reported.
-# A scan port that already feeds a partition is not free for the chains here
+# SCAN_CHAINS gives the number of chains of each clock, in the order in which
+# they take the free scan ports, and must use every port. The constraints
+# time each scan port against the clock of its chain, so the two must agree.
+# A scan port that already feeds a partition is not free for the chains here.
 set free_ports {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] &&
@@ -93,50 +93,48 @@ foreach bterm [$block getBTerms] {
   }
 }
 set free_ports [lsort -integer $free_ports]
-set chain_ports [llength $free_ports]
 set limit $::env(SCAN_CHAIN_LENGTH)
-set clocks [lsort [dict keys $chains_by_clock]]
-foreach clock $clocks {
-  set flop_count($clock) [llength [dict get $chains_by_clock $clock]]
-  set chain_count($clock) [expr {int(ceil($flop_count($clock) / double($limit)))}]
+set clocks {}
+set total 0
+foreach {clock count} $::env(SCAN_CHAINS) {
+  if {![dict exists $chains_by_clock $clock]} {
+    utl::error FLW 944 "SCAN_CHAINS names $clock, which clocks no scan flop"
+  }
+  set flops [llength [dict get $chains_by_clock $clock]]
+  if {$flops > $count * $limit} {
+    utl::error FLW 946 "$flops flops of $clock need more than $count chains of at most $limit"
+  }
+  lappend clocks $clock
+  set chain_count($clock) $count
+  incr total $count
 }
-while {[tcl::mathop::+ {*}[lmap clock $clocks {set chain_count($clock)}]] > $chain_ports} {
-  set best ""
-  foreach clock $clocks {
-    if {$chain_count($clock) < 2} {
-      continue
-    }
-    set length [expr {$flop_count($clock) / ($chain_count($clock) - 1.0)}]
-    if {$best eq "" || $length < $best_length} {
-      set best $clock
-      set best_length $length
-    }
+foreach clock [dict keys $chains_by_clock] {
+  if {$clock ni $clocks} {
+    utl::error FLW 947 "The flops of $clock have no chain in SCAN_CHAINS"
   }
-  if {$best eq ""} {
-    utl::error FLW 944 "More clocks than the $chain_ports scan ports"
-  }
-  incr chain_count($best) -1
-  utl::warn FLW 946 [format "%s needs chains of %.0f flops, over the limit of %d, to fit %d scan ports" \
-    $best [expr {ceil($best_length)}] $limit $chain_ports]
+}
+if {$total != [llength $free_ports]} {
+  utl::error FLW 948 "SCAN_CHAINS asks for $total chains, and there are [llength $free_ports] free scan ports"
 }
 
 # CHAIN ORDER
-# The order is provisional (falling-edge flops first, then by name) until the
-# chains are stitched again by location after global placement. Falling-edge
-# flops lead so that no bit passes two flops in one clock cycle.
+# Flops are chained by name, not yet by location. Falling-edge flops lead so
+# that no bit passes two flops in one clock cycle.
 set chains {}
 foreach clock $clocks {
   set flops [lsort -index 1 -dictionary [dict get $chains_by_clock $clock]]
   set flops [concat [lsearch -all -inline -index 0 $flops L] [lsearch -all -inline -index 0 $flops H]]
-  set length [expr {int(ceil([llength $flops] / double($chain_count($clock))))}]
-  for {set first 0} {$first < [llength $flops]} {incr first $length} {
-    set chain [lmap entry [lrange $flops $first [expr {$first + $length - 1}]] {lindex $entry 1}]
+  set count $chain_count($clock)
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * [llength $flops] / $count}]
+    set next [expr {($part + 1) * [llength $flops] / $count}]
+    set chain [lmap entry [lrange $flops $first [expr {$next - 1}]] {lindex $entry 1}]
 
     # A chain must not end on the first stage of a synchronizer, because its
     # scan output would then be sampled straight from an asynchronous input.
     set last [expr {[llength $chain] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-      if {![string match {*sync.stage1*} [lindex $chain $index]]} {
+      if {![string match {*.stage1*} [lindex $chain $index]]} {
         break
       }
     }
