@@ -426,3 +426,25 @@ with their crossing numbers, and the counts of skipped and dropped events. The
 self-checking top-level testbench drives 16 link transmitters (scrambler,
 framing, CRC, bit offsets, skew up to 120 ns, error injection), a cluster-finder
 sink with random ``ring_ready``, and an AHB master. Its runs are listed with the tests.
+
+Known weaknesses
+----------------
+
+These were found by the models, the testbench or by reasoning, and are not
+closed.
+
+- In test mode the reset synchronizers are bypassed, and a core reset shorter
+  than one rx period can fall between two rx edges and leave the realignment
+  handshake waiting. Functional mode is not affected, because the core-reset
+  flag holds for at least two rx cycles. No testbench run makes such a pulse.
+- The message model checks the data path with one partition only; two
+  partitions are checked by the handshake run without words. A word of one
+  link paired with a word of another link from a different event is covered
+  by the testbench's mixed-event checks, not by the model.
+- A 3-link partition (``LINKS_PER_PARTITION`` = 3) is not built; the gearbox
+  that it needs does not exist, and only 4 is supported.
+- A link that misses the orbit marker by its arming delay waits a whole orbit,
+  while the other links overflow and the controller realigns again.
+- The static ``test_mode`` pin misses its 891 ps bound into partition 3 by
+  65 ps in the layout's own constraints (run ``top_test_pins``); sign-off
+  holds the pin by case analysis and does not time it.
