@@ -59,13 +59,22 @@ tools_comma := ,
 tools_list   = $(subst $(tools_empty) ,$(tools_comma) ,$(strip $(1)))
 
 .PHONY: equivalence-partition
-equivalence-partition: $(BUILD_DIR)/link_partition/synth/link_partition.v
+# The last netlist of the partition flow in CI is the placed one, with scan
+# flops swapped in and the provisional chains on scan_out. The RTL ties
+# scan_out low, so the port is taken off the reference and made internal in a
+# copy of the netlist, and both test pins are held low.
+PARTITION_PLACED_DB = $(BUILD_DIR)/link_partition/orfs/results/asap7/link_partition/base/3_place.odb
+
+equivalence-partition: $(BUILD_DIR)/link_partition/place/link_partition.def
 	rm -rf $(PARTITION_EQUIVALENCE_DIR)
 	mkdir -p $(PARTITION_EQUIVALENCE_DIR)/inputs
-	cp $< $(PARTITION_EQUIVALENCE_DIR)/inputs/link_partition.v
+	DESIGN_DB=$(PARTITION_PLACED_DB) DESIGN_NETLIST=$(PARTITION_EQUIVALENCE_DIR)/placed.v \
+	  $(ROUTER) -exit $(REPO_DIR)/flow/scripts/write_netlist.tcl > $(PARTITION_EQUIVALENCE_DIR)/netlist.log 2>&1
+	python3 $(TOOLS_DIR)/strip_scan_outputs.py $(PARTITION_EQUIVALENCE_DIR)/placed.v \
+	  $(PARTITION_EQUIVALENCE_DIR)/inputs/link_partition.v
 	cp -r $(BUILD_DIR)/link_partition/synth/stages $(PARTITION_EQUIVALENCE_DIR)/inputs/stages
 	cd $(REPO_DIR) && $(SYNTH) ref --top link_partition \
-	  $(addprefix --lib ,$(PARTITION_EQUIVALENCE_LIBS)) \
+	  $(addprefix --lib ,$(PARTITION_EQUIVALENCE_LIBS)) --remove-port scan_out \
 	  --findings $(PARTITION_EQUIVALENCE_DIR)/inputs/findings.txt \
 	  -o $(PARTITION_EQUIVALENCE_DIR)/inputs/reference.v $(PARTITION_RTL)
 	printf '%s\n' \
@@ -80,6 +89,7 @@ equivalence-partition: $(BUILD_DIR)/link_partition/synth/link_partition.v
 	  "coarse_cells: true" \
 	  "clock: ['clk_core', 'rx_clk']" \
 	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['inputs/stages']" \
 	  "threads: $(TOOL_THREADS)" \
 	  "budget_wall_s: $(EQUIVALENCE_BUDGET_S)" \
