@@ -29,7 +29,7 @@ lock:
 	$(SIGNOFF) lock
 
 signoff-function:
-	$(SIGNOFF) run signoff/guillemot_cti.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/guillemot_cti.toml --only lock,design,bench,coverage,mutants
 
 early: early-partition early-top
 
