@@ -3,7 +3,8 @@ design = "designs/link_partition.json"
 
 [files]
 synth = "build/link_partition/synth/link_partition.v"
-def = "build/link_partition/place/link_partition.def"
+def = "build/link_partition/route/link_partition.def"
+gds = "build/link_partition/route/link_partition.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +17,11 @@ sdc = ["constraints/link_partition/shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+
+# The top's banks, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
 
 # PORT BUDGETS TOWARD THE TOP
 # Derived in the constraints from the top's clock-to-output, wire and setup.
