@@ -574,6 +574,14 @@ module guillemot_tb;
     end
 
     wait_delivered(4);
+    for (int l = 0; l < LINKS; l++) begin
+      read_link(l, LINK_ERRORS, value);
+      bench_check(value == {16'(model.header_errors[l]), 16'(model.crc_errors[l])},
+                  $sformatf("link %0d LINK_ERRORS reads 0x%08h after clean traffic", l, value));
+      read_link(l, LINK_EVENTS, value);
+      bench_check(value[31:16] == 16'(model.block_errors[l]),
+                  $sformatf("link %0d BLOCK_ERRORS reads %0d after clean traffic", l, value[31:16]));
+    end
     read_counters(counters);
     bench_check(counters.skips == 0 && counters.drops == 0,
                 $sformatf("SKIP_COUNT %0d and DROP_COUNT %0d in a clean run", counters.skips, counters.drops));
@@ -723,6 +731,9 @@ module guillemot_tb;
                   second[l].block_errors - first[l].block_errors == blocks,
                   $sformatf("model counts for link %0d differ from the injected errors", l));
       check_link(l, first[l], second[l]);
+      bench_check(second[l].errors == {16'(second[l].header_errors), 16'(second[l].crc_errors)},
+                  $sformatf("link %0d LINK_ERRORS reads 0x%08h, expected %0d header and %0d CRC errors since reset",
+                            l, second[l].errors, second[l].header_errors, second[l].crc_errors));
     end
 
     // LOSS OF LOCK AND SLIP ON LINK 13
@@ -746,9 +757,41 @@ module guillemot_tb;
     bench_check(16'(value[31:16] - events_before[13][31:16]) inside {[16:31]},
                 $sformatf("link 13 BLOCK_ERRORS rose by %0d", 16'(value[31:16] - events_before[13][31:16])));
     check_healthy();
+
+    // LOCK NEEDS 64 VALID HEADERS
+    // Every link sends an invalid sync header every 64 blocks, so a run of
+    // valid headers at the right offset is never longer than 63. After an
+    // rx reset of every quad no link may lock until the pattern stops.
+    begin
+      longint pattern_end;
+      pattern_end = tx[0].block_count + 20 + 64 * 40;
+      for (int l = 0; l < LINKS; l++) begin
+        longint block;
+        block = tx[l].block_count + 20;
+        while (block < tx[l].block_count + 20 + 64 * 40) begin
+          injection = '{default: 0};
+          injection.sync_flip = 2'b01;
+          tx[l].inject(block, injection);
+          block += 64;
+        end
+      end
+      while (tx[0].block_count < pattern_end - 64 * 38) @(posedge rx_free[0]);
+      rx_rst_n = '0;
+      wait_core(8);
+      rx_rst_n = '1;
+      wait_core(300);
+      while (tx[0].block_count < pattern_end - 400) begin
+        for (int p = 0; p < 4; p++) expect_register(part_register(p, 4), 32'h00F0, 32'h0);
+        wait_core(400);
+      end
+      wait_delivered(2, 40000);
+      check_healthy();
+    end
   endtask
 
   task automatic run_prbs();
+    counters_t baseline, after;
+    int index;
     bit [31:0] first [LINKS];
     bit [31:0] last [LINKS];
     int model_first [LINKS];
@@ -773,17 +816,19 @@ module guillemot_tb;
       model_first[l] = model.prbs_errors[l];
     end
 
-    // One to three payload bit errors a link, and a control sync header on
-    // every fourth link
+    // One to three payload bit errors, a control sync header and an
+    // invalid sync header on every link
     for (int l = 0; l < LINKS; l++) begin
+      longint block;
+      block = tx[l].block_count;
       injection = '{default: 0};
       injection.payload_flip = 64'h1 << ((11 * l + 5) % 64);
-      for (int k = 0; k <= l % 3; k++) tx[l].inject(tx[l].block_count + 10 + 12 * k, injection);
-      if (l % 4 == 1) begin
-        injection = '{default: 0};
-        injection.sync_flip = 2'b11;
-        tx[l].inject(tx[l].block_count + 50, injection);
-      end
+      for (int k = 0; k <= l % 3; k++) tx[l].inject(block + 10 + 12 * k, injection);
+      injection = '{default: 0};
+      injection.sync_flip = 2'b11;
+      tx[l].inject(block + 50, injection);
+      injection.sync_flip = 2'b01;
+      tx[l].inject(block + 62, injection);
     end
     wait_core(400);
 
@@ -795,7 +840,7 @@ module guillemot_tb;
       bench_check(16'(value[15:0] - first[l][15:0]) == expected,
                   $sformatf("link %0d PRBS_ERRORS rose by %0d, expected %0d", l,
                             16'(value[15:0] - first[l][15:0]), expected));
-      bench_check(expected >= 1 + l % 3, $sformatf("PRBS errors on link %0d not injected", l));
+      bench_check(expected >= 3 + l % 3, $sformatf("PRBS errors on link %0d not injected", l));
       $display("link %0d: %0d PRBS error blocks", l, expected);
     end
     for (int p = 0; p < 4; p++) expect_register(part_register(p, 4), 32'h0F00, 32'h0);
@@ -817,6 +862,61 @@ module guillemot_tb;
       bench_check(value[15:0] == last[l][15:0],
                   $sformatf("link %0d counted PRBS errors after PRBS mode ended", l));
     end
+
+    // PRBS MODE OVER EVENT TRAFFIC
+    // Partitions 0 and 2 are put in PRBS mode while their links still carry
+    // events. Their links must neither align on a marker header nor frame
+    // events, so the controller never issues, and every block counts as a
+    // PRBS error.
+    write_register(part_register(0, 0), 32'h1);
+    write_register(part_register(2, 0), 32'h1);
+    write_register(CONTROL, 32'h11);
+    wait_core(100);
+    settled = delivered;
+    for (int l = 0; l < LINKS; l++) begin
+      if (l / 4 == 1 || l / 4 == 3) continue;
+      read_link(l, LINK_EVENTS, first[l]);
+      read_link(l, LINK_PRBS, last[l]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      wait_core(ORBIT * CROSSING_CYCLES);
+      expect_register(STATUS, 32'h0F0F_0000, 32'h0);
+      for (int p = 0; p < 4; p += 2) expect_register(part_register(p, 4), 32'h0F00, 32'h0);
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      if (l / 4 == 1 || l / 4 == 3) continue;
+      expect_register(link_register(l, LINK_STATUS), 32'h02, 32'h0);
+      read_link(l, LINK_EVENTS, value);
+      bench_check(value[15:0] == first[l][15:0],
+                  $sformatf("link %0d framed %0d events in PRBS mode", l, 16'(value[15:0] - first[l][15:0])));
+      read_link(l, LINK_PRBS, value);
+      bench_check(16'(value[15:0] - last[l][15:0]) > 16'd500,
+                  $sformatf("link %0d counted %0d PRBS errors over event traffic", l, 16'(value[15:0] - last[l][15:0])));
+    end
+    bench_check(delivered <= settled + 1, "events delivered while two partitions were in PRBS mode");
+
+    // LEAVING PRBS MODE ARMED
+    // Every partition goes to PRBS mode and a realignment arms every link
+    // while no link may align. Leaving the mode is not a realignment cause,
+    // so the armed links must all align on the next marker header, and that
+    // marker event is the first one delivered.
+    write_register(part_register(1, 0), 32'h1);
+    write_register(part_register(3, 0), 32'h1);
+    write_register(CONTROL, 32'h11);
+    wait_core(3 * ORBIT * CROSSING_CYCLES);
+    expect_register(STATUS, 32'hFFFF_0000, 32'h0);
+    read_counters(baseline);
+    do wait_frame(1, 3, index); while (!model.marker(index + 3));
+    for (int p = 0; p < 4; p++) write_register(part_register(p, 0), 32'h0);
+    settled = delivered_index.size();
+    wait_delivered(2, 40000);
+    read_counters(after);
+    bench_check(delivered_index[settled] == index + 3,
+                $sformatf("event index %0d delivered first after PRBS mode ended, expected the next marker at %0d",
+                          delivered_index[settled], index + 3));
+    bench_check(after.realigns == baseline.realigns,
+                $sformatf("REALIGN_COUNT rose by %0d after PRBS mode ended", after.realigns - baseline.realigns));
+    check_healthy();
   endtask
 
   task automatic run_registers();
@@ -983,6 +1083,26 @@ module guillemot_tb;
     for (int l = 0; l < LINKS; l++) tx[l].silent = 0;
     wait_delivered(1, 30000);
     expect_register(IRQ_STATUS, 32'h1, 32'h1);
+
+    // RX_CLK_2 STOPPED OUT OF RESET
+    // The copies of quad 2 must stay fresh up to 256 core cycles after the
+    // last rx edge and then read STALE with their last values. A read samples
+    // the copy up to 12 hclk cycles after it starts, hence the early read at
+    // 120 core cycles.
+    wait_core(200);
+    rx_run[2] = 0;
+    wait_core(120);
+    expect_register(link_register(9, LINK_STATUS), 32'h09, 32'h01);
+    read_link(9, LINK_EVENTS, baseline);
+    wait_core(300);
+    expect_register(link_register(9, LINK_STATUS), 32'h09, 32'h09);
+    expect_register(link_register(9, LINK_EVENTS), '1, baseline);
+    expect_register(part_register(2, 4), 32'h3, 32'h2);
+    rx_run[2] = 1;
+    wait_core(60);
+    expect_register(link_register(9, LINK_STATUS), 32'h08, 32'h0);
+    expect_register(part_register(2, 4), 32'h3, 32'h0);
+    wait_delivered(1, 40000);
 
     // RX_CLK_1 STOPPED IN RESET
     rx_rst_n[1] = 0;
