@@ -239,6 +239,8 @@ module guillemot_tb;
   int delivered_epoch = 0;
   int gaps = 0;
   int reset_hold = 0;
+  int power_up_edges = 0;
+  bit powered_up = 0;
   bit previous_valid = 0;
   bit previous_moved = 0;
   bit [511:0] held_data;
@@ -263,7 +265,9 @@ module guillemot_tb;
     moved = ring_valid === 1'b1 && ring_ready === 1'b1;
 
     if (reset_hold > 0) begin
-      if (ring_valid !== 1'b0)
+      // At power-up the reset synchronizer sees no falling edge, so the first
+      // reset acts only from the third edge; later ones from the next edge.
+      if (ring_valid !== 1'b0 && (powered_up || power_up_edges >= 3))
         bench_fail("ring_valid is high while the core is in reset");
       moved = 0;
     end else if (previous_valid && !previous_moved) begin
@@ -340,6 +344,11 @@ module guillemot_tb;
 
     // Outputs launched up to the second edge after core_rst_n rises are
     // still under reset, hence three edges of hold.
+    if (core_rst_n !== 1'b1 && !powered_up)
+      power_up_edges++;
+    if (core_rst_n === 1'b1 && power_up_edges > 0)
+      powered_up = 1;
+
     if (core_rst_n !== 1'b1) begin
       reset_hold = 3;
       beat = 0;
