@@ -46,3 +46,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The layout swaps every flop for a scan flop and stitches the chains after synthesis; the RTL declares the scan ports with the outputs tied low, and functional mode holds both test pins low."
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "The register bus is 32 bits wide, and the partition's only writable register, PART_CONTROL, has one bit (PRBS_MODE); bits 31 to 1 are not read."
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_receiver.aligned", "g_link[*].u_receiver.fault", "g_link[*].u_receiver.realign_confirm", "g_link[*].u_receiver.u_lock.locked", "g_link[*].u_receiver.write_gray", "snapshot_acknowledge", "u_read.read_gray", "u_read.realign_request", "u_registers.prbs_mode", "u_registers.snapshot_request"]
+reason = "Levels, toggles and Gray-coded pointers that change one bit at a time, each into a two-flop synchronizer of the other clock."
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+modes = ["func"]
+reason = "The raw rx reset reaches only the rx_clk reset synchronizer and the asynchronous catch of the core-side flag."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "The raw core reset reaches only the clk_core reset synchronizer and the asynchronous catch of the rx-side flag."
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["shift"]
+reason = "Test mode bypasses the reset synchronizers, and both resets are held high while the chains shift."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_link[*].u_receiver.snapshot_hold"]
+to = ["u_registers.shadow"]
+reason = "The rx side loads the hold register and then toggles its acknowledge; the core copies it only after that toggle has passed its synchronizer, and the rx side does not load it again before the next request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_link[*].u_receiver.marker"]
+to = ["u_registers.link_status"]
+reason = "The marker fields are written before aligned rises and hold still while it is high; the core takes them only while the synchronized aligned level is high."
