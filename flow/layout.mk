@@ -53,16 +53,26 @@ PARTITION_FLOORPLAN_INPUTS = $(PARTITION_NETLIST) $(wildcard $(dir $(PARTITION_S
   $(LAYOUT_DIR)/layout.mk $(LAYOUT_DIR)/link_partition/config.mk \
   $(LAYOUT_DIR)/link_partition/pre_floorplan.tcl \
   $(addprefix $(LAYOUT_DIR)/scripts/,check_constraints.tcl partition_outline.tcl \
-    scan_swap.tcl partition_pins.tcl partition_macros.tcl check_macros.tcl partition_ties.tcl \
-    partition_pdn.tcl check_power.tcl)
+    scan_common.tcl scan_swap.tcl partition_pins.tcl partition_macros.tcl check_macros.tcl \
+    partition_ties.tcl partition_pdn.tcl check_power.tcl)
 PARTITION_PLACE_INPUTS = $(BUILD_DIR)/link_partition/floorplan.sha \
-  $(LAYOUT_DIR)/scripts/check_legal.tcl $(LAYOUT_DIR)/scripts/write_def.tcl
+  $(addprefix $(LAYOUT_DIR)/scripts/,scan_stitch.tcl check_legal.tcl write_def.tcl)
+PARTITION_CTS_INPUTS = $(BUILD_DIR)/link_partition/place.sha \
+  $(addprefix $(LAYOUT_DIR)/scripts/,cts_pre.tcl cts_post.tcl)
+PARTITION_ROUTE_INPUTS = $(BUILD_DIR)/link_partition/cts.sha \
+  $(addprefix $(LAYOUT_DIR)/scripts/,final_corners.tcl)
 
 $(BUILD_DIR)/link_partition/floorplan.sha: $(PARTITION_NETLIST) FORCE
 	$(call stamp,$(PARTITION_FLOORPLAN_INPUTS))
 
 $(BUILD_DIR)/link_partition/place.sha: $(BUILD_DIR)/link_partition/floorplan.sha FORCE
 	$(call stamp,$(PARTITION_PLACE_INPUTS))
+
+$(BUILD_DIR)/link_partition/cts.sha: $(BUILD_DIR)/link_partition/place.sha FORCE
+	$(call stamp,$(PARTITION_CTS_INPUTS))
+
+$(BUILD_DIR)/link_partition/route.sha: $(BUILD_DIR)/link_partition/cts.sha FORCE
+	$(call stamp,$(PARTITION_ROUTE_INPUTS))
 
 $(PARTITION_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/link_partition/floorplan.sha
 	$(call copy_inputs,link_partition,$(PARTITION_NETLIST),$(PARTITION_SDC))
@@ -76,9 +86,25 @@ $(BUILD_DIR)/link_partition/place/link_partition.def: $(BUILD_DIR)/link_partitio
 	mkdir -p $(dir $@)
 	$(call write_def,$(PARTITION_RESULTS)/3_place.odb,$@)
 
+$(PARTITION_RESULTS)/4_cts.odb: $(BUILD_DIR)/link_partition/cts.sha $(BUILD_DIR)/link_partition/place/link_partition.def
+	rm -f $(PARTITION_RESULTS)/4_*
+	$(call orfs,link_partition,cts)
+	mkdir -p $(BUILD_DIR)/link_partition/cts
+	$(call write_def,$@,$(BUILD_DIR)/link_partition/cts/link_partition.def)
+
+# Routing, fill, the final reports and the GDS run as one stock stage. The
+# final DEF and netlist are copied out beside the placed ones.
+$(BUILD_DIR)/link_partition/route/link_partition.def: $(BUILD_DIR)/link_partition/route.sha $(PARTITION_RESULTS)/4_cts.odb
+	rm -f $(PARTITION_RESULTS)/5_* $(PARTITION_RESULTS)/6_*
+	$(call orfs,link_partition,finish)
+	mkdir -p $(dir $@)
+	cp $(PARTITION_RESULTS)/6_final.v $(dir $@)link_partition.v
+	cp $(PARTITION_RESULTS)/6_final.gds $(dir $@)link_partition.gds
+	$(call write_def,$(PARTITION_RESULTS)/6_final.odb,$@)
+
 # The route writes congestion.rpt only where it overflows, so the macro-end
 # usage report is the target.
-$(BUILD_DIR)/link_partition/route/macro_ends.rpt: $(BUILD_DIR)/link_partition/place/link_partition.def \
+$(BUILD_DIR)/link_partition/congestion/macro_ends.rpt: $(BUILD_DIR)/link_partition/place/link_partition.def \
   $(addprefix $(LAYOUT_DIR)/scripts/,partition_groute.tcl congestion_map.py)
 	mkdir -p $(dir $@)
 	DESIGN_DB=$(PARTITION_RESULTS)/3_place.odb CONGESTION_DIR=$(dir $@) \
@@ -95,17 +121,19 @@ $(BUILD_DIR)/link_partition/place/timing.log: $(BUILD_DIR)/link_partition/place/
 	mv $@.tmp $@
 
 # PARTITION VIEWS
+# The views come from the routed partition with its extracted parasitics.
 # Each corner's Liberty is written in a session of its own, from a copy of
 # the constraints without set_driving_cell, because the model would count
 # the port driver into every arc.
 PARTITION_VIEWS = $(BUILD_DIR)/link_partition/views
-$(PARTITION_VIEWS)/link_partition.lef: $(BUILD_DIR)/link_partition/place/link_partition.def \
+$(PARTITION_VIEWS)/link_partition.lef: $(BUILD_DIR)/link_partition/route/link_partition.def \
   $(addprefix $(LAYOUT_DIR)/scripts/,write_views.tcl read_corner.tcl)
 	rm -rf $(PARTITION_VIEWS) && mkdir -p $(PARTITION_VIEWS)/sdc
 	cp $(dir $(PARTITION_SDC))*.sdc $(PARTITION_VIEWS)/sdc/
 	sed -i '/^ *set_driving_cell/d' $(PARTITION_VIEWS)/sdc/*.sdc
 	for corner in slow typical fast; do \
-	  DESIGN_DB=$(PARTITION_RESULTS)/3_place.odb VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_VIEWS) \
+	  DESIGN_DB=$(PARTITION_RESULTS)/6_final.odb VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_VIEWS) \
 	    VIEW_SDC=$(PARTITION_VIEWS)/sdc/$(notdir $(PARTITION_SDC)) \
 	    $(ROUTER) -exit $(LAYOUT_DIR)/scripts/write_views.tcl || exit 1; \
 	done
@@ -114,22 +142,33 @@ $(PARTITION_VIEWS)/link_partition.lef: $(BUILD_DIR)/link_partition/place/link_pa
 TOP_NETLIST ?= $(BUILD_DIR)/guillemot_cti/synth/guillemot_cti.v
 TOP_SDC     ?= $(REPO_DIR)/constraints/guillemot_cti/flow.sdc
 TOP_RESULTS  = $(BUILD_DIR)/guillemot_cti/orfs/results/asap7/guillemot_cti/base
-export TOP_NETLIST TOP_SDC PARTITION_VIEWS
+PARTITION_GDS = $(BUILD_DIR)/link_partition/route/link_partition.gds
+export TOP_NETLIST TOP_SDC PARTITION_VIEWS PARTITION_GDS
 
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) \
   $(addprefix $(PARTITION_VIEWS)/,link_partition.lef link_partition_slow.lib link_partition_fast.lib) \
   $(LAYOUT_DIR)/layout.mk $(LAYOUT_DIR)/guillemot_cti/config.mk \
   $(LAYOUT_DIR)/guillemot_cti/pre_floorplan.tcl \
-  $(addprefix $(LAYOUT_DIR)/scripts/,check_constraints.tcl top_outline.tcl scan_swap.tcl \
-    top_pins.tcl top_macros.tcl check_macros.tcl top_pdn.tcl check_power.tcl)
+  $(addprefix $(LAYOUT_DIR)/scripts/,check_constraints.tcl top_outline.tcl scan_common.tcl \
+    scan_swap.tcl top_pins.tcl top_macros.tcl check_macros.tcl top_pdn.tcl check_power.tcl)
 TOP_PLACE_INPUTS = $(BUILD_DIR)/guillemot_cti/floorplan.sha \
-  $(LAYOUT_DIR)/scripts/check_legal.tcl $(LAYOUT_DIR)/scripts/write_def.tcl
+  $(addprefix $(LAYOUT_DIR)/scripts/,scan_stitch.tcl check_legal.tcl write_def.tcl)
+TOP_CTS_INPUTS = $(BUILD_DIR)/guillemot_cti/place.sha \
+  $(addprefix $(LAYOUT_DIR)/scripts/,cts_pre.tcl cts_post.tcl)
+TOP_ROUTE_INPUTS = $(BUILD_DIR)/guillemot_cti/cts.sha $(PARTITION_GDS) \
+  $(addprefix $(LAYOUT_DIR)/scripts/,top_groute.tcl top_layer_rc.tcl final_corners.tcl)
 
 $(BUILD_DIR)/guillemot_cti/floorplan.sha: $(TOP_NETLIST) $(PARTITION_VIEWS)/link_partition.lef FORCE
 	$(call stamp,$(TOP_FLOORPLAN_INPUTS))
 
 $(BUILD_DIR)/guillemot_cti/place.sha: $(BUILD_DIR)/guillemot_cti/floorplan.sha FORCE
 	$(call stamp,$(TOP_PLACE_INPUTS))
+
+$(BUILD_DIR)/guillemot_cti/cts.sha: $(BUILD_DIR)/guillemot_cti/place.sha FORCE
+	$(call stamp,$(TOP_CTS_INPUTS))
+
+$(BUILD_DIR)/guillemot_cti/route.sha: $(BUILD_DIR)/guillemot_cti/cts.sha FORCE
+	$(call stamp,$(TOP_ROUTE_INPUTS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/guillemot_cti/floorplan.sha
 	$(call copy_inputs,guillemot_cti,$(TOP_NETLIST),$(TOP_SDC))
@@ -142,6 +181,20 @@ $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def: $(BUILD_DIR)/guillemot_cti/p
 	$(call orfs,guillemot_cti,place)
 	mkdir -p $(dir $@)
 	$(call write_def,$(TOP_RESULTS)/3_place.odb,$@)
+
+$(TOP_RESULTS)/4_cts.odb: $(BUILD_DIR)/guillemot_cti/cts.sha $(TOP_DEF)
+	rm -f $(TOP_RESULTS)/4_*
+	$(call orfs,guillemot_cti,cts)
+	mkdir -p $(BUILD_DIR)/guillemot_cti/cts
+	$(call write_def,$@,$(BUILD_DIR)/guillemot_cti/cts/guillemot_cti.def)
+
+$(BUILD_DIR)/guillemot_cti/route/guillemot_cti.def: $(BUILD_DIR)/guillemot_cti/route.sha $(TOP_RESULTS)/4_cts.odb
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call orfs,guillemot_cti,finish)
+	mkdir -p $(dir $@)
+	cp $(TOP_RESULTS)/6_final.v $(dir $@)guillemot_cti.v
+	cp $(TOP_RESULTS)/6_final.gds $(dir $@)guillemot_cti.gds
+	$(call write_def,$(TOP_RESULTS)/6_final.odb,$@)
 
 $(BUILD_DIR)/guillemot_cti/place/timing.log: $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def \
   $(addprefix $(LAYOUT_DIR)/scripts/,report_timing.tcl read_corner.tcl)
@@ -166,16 +219,21 @@ PARTITION_DEF = $(BUILD_DIR)/link_partition/place/link_partition.def
 TOP_DEF       = $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def
 TOP_EARLY_INPUT = $(if $(filter synth,$(TOP_EARLY_STAGE)),$(TOP_NETLIST) $(PARTITION_VIEWS)/link_partition.lef,$(TOP_DEF))
 
-.PHONY: floorplan-partition place-partition timing-partition route-partition views-partition \
-  floorplan-top place-top timing-top early-partition early-top check-floorplan FORCE
+.PHONY: floorplan-partition place-partition timing-partition congestion-partition cts-partition \
+  route-partition views-partition \
+  floorplan-top place-top timing-top cts-top route-top early-partition early-top check-floorplan FORCE
 floorplan-partition: $(PARTITION_RESULTS)/2_floorplan.odb
 place-partition: $(PARTITION_DEF)
 timing-partition: $(BUILD_DIR)/link_partition/place/timing.log
-route-partition: $(BUILD_DIR)/link_partition/route/macro_ends.rpt
+congestion-partition: $(BUILD_DIR)/link_partition/congestion/macro_ends.rpt
+cts-partition: $(PARTITION_RESULTS)/4_cts.odb
+route-partition: $(BUILD_DIR)/link_partition/route/link_partition.def
 views-partition: $(PARTITION_VIEWS)/link_partition.lef
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_DEF)
 timing-top: $(BUILD_DIR)/guillemot_cti/place/timing.log
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-top: $(BUILD_DIR)/guillemot_cti/route/guillemot_cti.def
 
 early-partition: $(PARTITION_DEF)
 	$(SIGNOFF) run $(REPO_DIR)/signoff/link_partition.toml -j $(LAYOUT_CORES) \

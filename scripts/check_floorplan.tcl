@@ -47,7 +47,10 @@ proc um {value} {
 }
 
 # UTILIZATION
+# The band holds the floorplan, so the clock tree and the hold buffers of a
+# routed design, which come after placement, are counted apart.
 set cell_area 0.0
+set later_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
@@ -57,6 +60,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[regexp {^(hold|clkbuf)} [$inst getName]]} {
+    set later_area [expr {$later_area + $area}]
+    lappend cells $inst
   } elseif {![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
@@ -85,6 +91,7 @@ puts [format "%-30s %-24s %-22s %s" item value limit verdict]
 figure core_um [format "%.2f x %.2f" $core_width $core_height]
 figure cell_area_um2 [format %.1f $cell_area]
 figure macro_area_um2 [format %.1f $macro_area]
+figure tree_and_hold_area_um2 [format %.1f $later_area]
 if {$level eq "link_partition"} {
   # The outline is set at the target, and taps and repair buffers add up
   # to a few percent during placement.
@@ -105,21 +112,26 @@ set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $allowed_top] getRoutingLevel]
 figure max_routing_layer [dict get $config MAX_ROUTING_LAYER] $allowed_top \
   [expr {[dict get $config MAX_ROUTING_LAYER] eq $allowed_top}]
+# Signal wires are counted from the DEF's NETS section, where each segment
+# names its layer after ROUTED or NEW.
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire == "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      incr high_wires
+set channel [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets} {
+    foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW) (\w+)} $line] {
+      set tech_layer [$tech findLayer $layer]
+      if {$tech_layer != "NULL" && [$tech_layer getRoutingLevel] > $top_level} {
+        incr high_wires
+      }
     }
   }
 }
+close $channel
 figure signal_wires_above_top $high_wires 0 [expr {$high_wires == 0}]
 set high_pins 0
 set supply_pin_layers {}

@@ -3,7 +3,8 @@ design = "designs/guillemot_cti.json"
 
 [files]
 synth = "build/guillemot_cti/synth/guillemot_cti.v"
-def = "build/guillemot_cti/place/guillemot_cti.def"
+def = "build/guillemot_cti/route/guillemot_cti.def"
+gds = "build/guillemot_cti/route/guillemot_cti.gds"
 
 [[mode]]
 name = "func"
@@ -24,6 +25,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "link_partition"
 lef = "build/link_partition/views/link_partition.lef"
+gds = "build/link_partition/route/link_partition.gds"
 lib = { slow = "build/link_partition/views/link_partition_slow.lib", typical = "build/link_partition/views/link_partition_typical.lib", fast = "build/link_partition/views/link_partition_fast.lib" }
 
 # SCAN PORTS

@@ -7,8 +7,8 @@ export SDC_FILE            = $(TOP_SDC)
 export LEVEL_SDC           = $(TOP_SDC)
 
 # LIBRARIES AND CORNERS
-# The partitions come in as the placed partition's abstract and one timing
-# model a corner.
+# The partitions come in as the routed partition's abstract and one timing
+# model a corner, and its GDS is merged into the top's.
 export ASAP7_USE_VT    = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_VIEWS)/link_partition.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -16,7 +16,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/link_partition_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/link_partition_fast.lib
-export GDS_ALLOW_EMPTY = fake.* link_partition
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(PARTITION_GDS)
 
 # FLOORPLAN
 # The die is derived from the partition outline in PRE_FLOORPLAN_TCL. The
@@ -55,4 +56,26 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/scripts/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/scripts/scan_stitch.tcl
+export SCAN_STITCH_STRIP      = 3.0
 export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/scripts/check_legal.tcl
+
+# CLOCK TREE
+# The tree builder balances the partitions by the insertion in their timing
+# models. The bank clock gates are hung on the register tree after it.
+export PRE_CTS_TCL             = $(LAYOUT_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL            = $(LAYOUT_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -max_skew 60
+export MACRO_CLOCK_LEAD_MIN    = 40
+export MACRO_CLOCK_LEAD_MAX    = 50
+export MACRO_CLOCK_GATE_CELL   = ICGx8DC_ASAP7_75t_R
+# The banks get a tree of their own under each gate, so no buffer cell
+export MACRO_CLOCK_BUFFER_CELL =
+export MACRO_CLOCK_MAX_SKEW    = 20
+export HOLD_SLACK_MARGIN       = 10
+
+# ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL  = $(LAYOUT_DIR)/scripts/top_groute.tcl
+export PRE_FINAL_REPORT_TCL  = $(LAYOUT_DIR)/scripts/top_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/scripts/final_corners.tcl

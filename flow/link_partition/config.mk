@@ -53,4 +53,24 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/scripts/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/scripts/scan_stitch.tcl
+export SCAN_STITCH_STRIP      = 3.0
 export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/scripts/check_legal.tcl
+
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, after the macro clock gates are hung on
+# the register tree and the constraints are read again with the tree built.
+export PRE_CTS_TCL             = $(LAYOUT_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL            = $(LAYOUT_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -max_skew 60
+export MACRO_CLOCK_LEAD_MIN    = 40
+export MACRO_CLOCK_LEAD_MAX    = 50
+export MACRO_CLOCK_GATE_CELL   = ICGx8DC_ASAP7_75t_R
+export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_R
+# Hold is repaired 10 ps past zero at both corners. Routing and extraction
+# take a few ps of it back, and the fast corner ends 7 to 9 ps over.
+export HOLD_SLACK_MARGIN       = 10
+
+# ROUTING AND FINISH
+export POST_FINAL_REPORT_TCL   = $(LAYOUT_DIR)/scripts/final_corners.tcl

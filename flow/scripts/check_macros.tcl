@@ -1,6 +1,8 @@
 # MACRO LEGALITY
-# A macro outside the core, off the row grid, unfixed or overlapping another
-# stops the flow here, before the grid and the rows are built around it.
+# A macro outside the core, off the site grid in x or the M4 track grid in y,
+# unfixed or overlapping another stops the flow here, before the grid and the
+# rows are built around it. The macros' M4 pins are 48 nm apart like the
+# tracks.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
@@ -22,9 +24,8 @@ foreach inst $macros {
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend faults "$name lies outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0 ||
-      ([$box yMin] - [$core yMin]) % [$site getHeight] != 0} {
-    lappend faults "$name is off the site grid"
+  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0 || [$box yMin] % 48 != 0} {
+    lappend faults "$name is off the site or track grid"
   }
   foreach other $macros {
     if {$other eq $inst} {

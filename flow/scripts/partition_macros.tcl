@@ -48,7 +48,11 @@ foreach entry $buffers {
   set x [expr {$link % 2 == 0 ? $west_x : $east_x}]
   set band_bottom [expr {$core_bottom + $link * $band_height}]
   set offset [expr {round(($band_height - $macro_height) / 2.0 / $row_height) * $row_height}]
-  set y [expr {$band_bottom + $offset}]
+
+  # The M4 pins stand 48 nm apart like the M4 tracks, so the buffer's origin
+  # goes to a multiple of 48 nm, or the router finds no access to them. That
+  # is off the row grid, which is harmless because the halo cuts the rows.
+  set y [expr {round(($band_bottom + $offset) / 48.0) * 48}]
   place_macro -macro_name [$inst getName] -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
     -orientation MY -exact
   $inst setPlacementStatus FIRM

@@ -2,42 +2,12 @@
 # Every DFFHQN becomes SDFH and every DFFLQN becomes SDFL of the same drive,
 # or x1 where the kit has no such drive. The asynchronous flops of the reset
 # synchronizers have other masters and stay as they are.
+source [file dirname [info script]]/scan_common.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 if {$scan_enable == "NULL"} {
   utl::error FLW 941 "No scan_en net to drive the scan enables"
-}
-
-# The clock port behind a clock pin, through clock gates and buffers
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set net [$iterm getNet]
-    if {$net == "NULL"} {
-      return ""
-    }
-    set bterms [$net getBTerms]
-    if {[llength $bterms] > 0} {
-      return [[lindex $bterms 0] getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set iterm [$driver findITerm CLK]
-    if {$iterm == "NULL"} {
-      set iterm [$driver findITerm A]
-    }
-    if {$iterm == "NULL"} {
-      return ""
-    }
-  }
-  return ""
 }
 
 set chains_by_clock [dict create]
@@ -57,7 +27,7 @@ foreach inst [$block getInsts] {
   }
 
   set name [$inst getName]
-  set clock [clock_root [$inst findITerm CLK]]
+  set clock [::scan_common::clock_root [$inst findITerm CLK]]
   if {$clock eq ""} {
     utl::error FLW 942 "No clock port found behind $name"
   }
@@ -118,8 +88,9 @@ if {$total != [llength $free_ports]} {
 }
 
 # CHAIN ORDER
-# Flops are chained by name, not yet by location. Falling-edge flops lead so
-# that no bit passes two flops in one clock cycle.
+# Flops are chained by name here and stitched again by location after global
+# placement. Falling-edge flops lead so that no bit passes two flops in one
+# clock cycle.
 set chains {}
 foreach clock $clocks {
   set flops [lsort -index 1 -dictionary [dict get $chains_by_clock $clock]]

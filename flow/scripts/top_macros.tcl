@@ -56,6 +56,14 @@ foreach entry $banks {
   set x [expr {$array_left + $column * ($bank_width + $bank_channel)}]
   set x [expr {round($x / $grid_x) * $grid_x}]
   set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
+
+  # On the grid, an unmirrored bank's pins fall right under M5 tracks, and
+  # the router then lands vias on them whose M4 ends crowd the supply bars
+  # inside the bank. Five sites east puts the pins between the tracks, as
+  # those of the mirrored banks are.
+  if {$orientation eq "R0"} {
+    set x [expr {$x + 5 * 0.054}]
+  }
   place_fixed $inst $x [expr {$array_bottom + $row * $row_pitch}] $orientation
 }
 
@@ -74,13 +82,16 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # The tap cell step cuts rows around macros but not under a blockage, so the
-# rows in the tile are shortened here to end at its west edge.
-set tile_left [expr {round($tile_x * $units)}]
+# rows in the tile are shortened here. North of the tile's south edge the
+# signals of partitions 2 and 3 (about a thousand) run south through the
+# channel beside the tile and over the partitions on M6 and M7, so those rows
+# end at the partitions' east edge and the channel holds wires alone.
+set rows_end [expr {round(($west + $partition_width) * $units)}]
 set tile_bottom [expr {round($tile_y * $units)}]
 set shortened 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $tile_bottom || [$box xMax] <= $tile_left} {
+  if {[$box yMax] <= $tile_bottom || [$box xMax] <= $rows_end} {
     continue
   }
   set site [$row getSite]
@@ -88,10 +99,10 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {($tile_left - [lindex $origin 0]) / $spacing}]
+  set sites [expr {($rows_end - [lindex $origin 0]) / $spacing}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
   incr shortened
 }
-puts [format "Tile: blocked from (%.3f, %.3f) to (%.3f, %.3f), %d rows shortened" \
-  $tile_x $tile_y $die_width $die_height $shortened]
+puts [format "Tile: blocked from (%.3f, %.3f) to (%.3f, %.3f), %d rows shortened to %.3f" \
+  $tile_x $tile_y $die_width $die_height $shortened [expr {$rows_end / double($units)}]]

@@ -82,9 +82,12 @@ set first_track 24                    ;# about 1 um from the corner
 set notch_names [concat $corner_pins \
   [lmap entry [lsort -dictionary -index 2 $notch_pins] {lindex $entry 2}]]
 set half [expr {([llength $notch_names] + 1) / 2}]
+# The tile edge is off the track grid, so the pins count from the first M5
+# track east of it, or the router's wires to them run off the tracks.
+set column_start [expr {ceil($tile_x / $track_pitch) * $track_pitch + 0.012}]
 set position 0
 foreach name [lrange $notch_names 0 [expr {$half - 1}]] {
-  set x [expr {$tile_x + 0.012 + ($first_track + 4 * $position) * $track_pitch}]
+  set x [expr {$column_start + ($first_track + 4 * $position) * $track_pitch}]
   place_pin -pin_name $name -layer M5 -location [list $x [expr {$tile_y - 0.15}]] \
     -pin_size {0.024 0.3}
   incr position

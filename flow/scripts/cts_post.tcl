@@ -1,0 +1,209 @@
+# MACRO CLOCK GATES ON THE REGISTER TREE
+# Each gate is hung on the branch of the registers that talk to its macros:
+# a write gate on that of the registers feeding the write port, a read gate on
+# that of the registers capturing the read data. It starts one level above
+# their leaves and climbs until the macros lead their flops by the wanted
+# time, which gives the hold margin that the register file inputs need. The
+# level whose lead comes nearest that window is kept.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set lead_min $::env(MACRO_CLOCK_LEAD_MIN)
+set lead_max $::env(MACRO_CLOCK_LEAD_MAX)
+set gate_master [$db findMaster $::env(MACRO_CLOCK_GATE_CELL)]
+set macro_buffer $::env(MACRO_CLOCK_BUFFER_CELL)
+
+proc register {inst} {
+  return [expr {[$inst findITerm CLK] != "NULL" && ![[$inst getMaster] isBlock]
+    && ![string match ICG* [[$inst getMaster] getName]]}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Registers behind an input pin, through at most a few gates
+proc fanin_registers {iterm depth} {
+  set net [$iterm getNet]
+  if {$net == "NULL" || $depth > 4 || [$net getSigType] ne "SIGNAL"} {
+    return {}
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[register $inst]} {
+    return [list $inst]
+  }
+  set found {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend found {*}[fanin_registers $input [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+# Registers that capture an output pin, through at most a few gates
+proc fanout_registers {iterm depth} {
+  set net [$iterm getNet]
+  if {$net == "NULL" || $depth > 4} {
+    return {}
+  }
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[register $inst]} {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[fanout_registers $output [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The clock net a given number of levels above a register's own. A clock
+# gate on the way counts as a level and is passed on its free side, so that
+# no macro is gated by another gate's enable.
+proc clock_ancestor {inst levels} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input == "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    if {$input == "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  set driver [driver_of $net]
+  if {$driver ne "" && [[$driver getInst] findITerm CLK] != "NULL"} {
+    return [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return $net
+}
+
+proc arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+estimate_parasitics -placement
+foreach gate_name $::macro_gates {
+  set gate [$block findInst $gate_name]
+  set macro_clocks {}
+  set registers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set macro [$iterm getInst]
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    lappend macro_clocks $iterm
+    set write [string match w* [[$iterm getMTerm] getName]]
+    foreach pin [$macro getITerms] {
+      set name [[$pin getMTerm] getName]
+      if {$write && [$pin isInputSignal] && [string match w* $name]} {
+        lappend registers {*}[fanin_registers $pin 0]
+      } elseif {!$write && [$pin isOutputSignal]} {
+        lappend registers {*}[fanout_registers $pin 0]
+      }
+    }
+  }
+  set registers [lsort -unique $registers]
+  if {[llength $registers] == 0} {
+    utl::error FLW 981 "No registers found at the macros of $gate_name"
+  }
+
+  # The gate is sized up, because the lead is lost in a weak gate. A gate that
+  # clocks a few macros gets a buffer beside each macro clock pin. Where
+  # MACRO_CLOCK_BUFFER_CELL is empty, the tree builder puts a tree of its own
+  # under the gate instead, which a dozen macros over a wide array need.
+  $gate swapMaster $gate_master
+  set gated [[$gate findITerm GCLK] getNet]
+  set clock_pin [$gate findITerm CLK]
+  if {[llength $macro_clocks] > 1 && $macro_buffer eq ""} {
+    $clock_pin connect [[[lindex $registers 0] findITerm CLK] getNet]
+    clock_tree_synthesis -clk_nets [list [$gated getName]] -sink_clustering_enable \
+      -repair_clock_nets -max_skew $::env(MACRO_CLOCK_MAX_SKEW)
+  } elseif {[llength $macro_clocks] > 1} {
+    foreach iterm $macro_clocks {
+      set macro_name [[$iterm getInst] getName]
+      lassign [$iterm getAvgXY] found x y
+      set micron [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $macro_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name [string map {\\ "" [ "_" ] "_" . "_"} $macro_name]_clock \
+        -net_name [string map {\\ "" [ "_" ] "_" . "_"} $macro_name]_clock
+    }
+  }
+
+  # Each level is tried, and the one whose lead comes nearest the window wins
+  set choices {}
+  for {set levels 1} {$levels <= 12} {incr levels} {
+    set count [dict create]
+    foreach inst $registers {
+      set net [clock_ancestor $inst $levels]
+      if {$net ne ""} {
+        dict incr count $net
+      }
+    }
+    if {[dict size $count] == 0} {
+      break
+    }
+    set branch [lindex [lsort -integer -decreasing -stride 2 -index 1 $count] 0]
+    $clock_pin disconnect
+    $clock_pin connect $branch
+    estimate_parasitics -placement
+
+    set total 0.0
+    foreach inst $registers {
+      set total [expr {$total + [arrival [$inst findITerm CLK]]}]
+    }
+    set lead [expr {$total / [llength $registers] - [arrival [lindex $macro_clocks 0]]}]
+    set miss [expr {$lead < $lead_min ? $lead_min - $lead : ($lead > $lead_max ? $lead - $lead_max : 0)}]
+    lappend choices [list $miss $levels $branch $lead]
+    if {$lead >= $lead_min} {
+      break
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $choices] 0] miss levels branch lead
+  $clock_pin disconnect
+  $clock_pin connect $branch
+  puts [format "Macro clock: %s on %s, %d levels above %d registers, macros %.1f ps ahead" \
+    $gate_name [$branch getName] $levels [llength $registers] $lead]
+}
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets count from the mean arrival at the registers once the tree is
+# built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
