@@ -55,8 +55,11 @@ check-phy-capture: $(PHY_CHECK_NETLIST)
 	  grep -E "^FIGURE|^PHY CAPTURE" $(PHY_CHECK_DIR)/$$corner.log; \
 	done; exit $$failed
 
-# The test command of CI
-ci-test: signoff-function place-partition equivalence-partition early check-floorplan
+# The test command of CI. The top is placed on views of the placed
+# partition, so CI neither routes nor builds clock trees.
+ci-test:
+	$(MAKE) signoff-function place-partition equivalence-partition early check-floorplan \
+	  PARTITION_VIEW_STAGE=place
 
 # Every level from a clean checkout, then the whole sign-off of each
 signoff: place-partition place-top

@@ -121,18 +121,35 @@ $(BUILD_DIR)/link_partition/place/timing.log: $(BUILD_DIR)/link_partition/place/
 	mv $@.tmp $@
 
 # PARTITION VIEWS
-# The views come from the routed partition with its extracted parasitics.
+# The views come from the routed partition with its extracted parasitics and
+# propagated clocks. CI sets PARTITION_VIEW_STAGE to place: the views then
+# come from the placed partition with ideal clocks and estimated wires, which
+# serve the top's placement and early sign-off but no sign-off.
 # Each corner's Liberty is written in a session of its own, from a copy of
 # the constraints without set_driving_cell, because the model would count
 # the port driver into every arc.
 PARTITION_VIEWS = $(BUILD_DIR)/link_partition/views
-$(PARTITION_VIEWS)/link_partition.lef: $(BUILD_DIR)/link_partition/route/link_partition.def \
+PARTITION_VIEW_STAGE ?= route
+ifeq ($(PARTITION_VIEW_STAGE),place)
+PARTITION_VIEW_INPUT = $(BUILD_DIR)/link_partition/place/link_partition.def
+PARTITION_VIEW_DB    = $(PARTITION_RESULTS)/3_place.odb
+PARTITION_VIEW_SPEF  =
+else
+PARTITION_VIEW_INPUT = $(BUILD_DIR)/link_partition/route/link_partition.def
+PARTITION_VIEW_DB    = $(PARTITION_RESULTS)/6_final.odb
+PARTITION_VIEW_SPEF  = $(PARTITION_RESULTS)/6_final.spef
+endif
+$(BUILD_DIR)/link_partition/views.stage: FORCE
+	mkdir -p $(dir $@)
+	echo $(PARTITION_VIEW_STAGE) > $@.tmp && (cmp -s $@.tmp $@ || mv $@.tmp $@); rm -f $@.tmp
+
+$(PARTITION_VIEWS)/link_partition.lef: $(PARTITION_VIEW_INPUT) $(BUILD_DIR)/link_partition/views.stage \
   $(addprefix $(LAYOUT_DIR)/scripts/,write_views.tcl read_corner.tcl)
 	rm -rf $(PARTITION_VIEWS) && mkdir -p $(PARTITION_VIEWS)/sdc
 	cp $(dir $(PARTITION_SDC))*.sdc $(PARTITION_VIEWS)/sdc/
 	sed -i '/^ *set_driving_cell/d' $(PARTITION_VIEWS)/sdc/*.sdc
 	for corner in slow typical fast; do \
-	  DESIGN_DB=$(PARTITION_RESULTS)/6_final.odb VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	  DESIGN_DB=$(PARTITION_VIEW_DB) VIEW_SPEF="$(PARTITION_VIEW_SPEF)" \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_VIEWS) \
 	    VIEW_SDC=$(PARTITION_VIEWS)/sdc/$(notdir $(PARTITION_SDC)) \
 	    $(ROUTER) -exit $(LAYOUT_DIR)/scripts/write_views.tcl || exit 1; \

@@ -7,11 +7,20 @@ read_liberty $library_dir/fakeregfile_64x64.lib
 
 # DESIGN
 read_db $::env(DESIGN_DB)
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-read_spef $::env(VIEW_SPEF)
+# A routed partition has its trees and its extracted wires. A placed one
+# (VIEW_SPEF empty) has neither: ideal clocks and wires estimated from the
+# placement.
+if {$::env(VIEW_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The model must not carry the source latency of the partition's own SDC
 set_clock_latency -source 0 [all_clocks]
