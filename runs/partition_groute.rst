@@ -3,7 +3,7 @@ Global route of the partition floorplan
 
 The placed partition (synthesized netlist of 16,799 cells, last run in
 ``partition_place``) was routed globally on M2 to M5 with a 25% layer
-adjustment, by ``make route-partition``. The route finished without overflow,
+adjustment, by ``make congestion-partition``. The route finished without overflow,
 so no congestion report was written. Horizontal usage of M2 and M4 was then counted from the
 route guides per 0.57 um gcell, against 20.8 tracks of capacity, at the two
 ends of every deskew buffer.

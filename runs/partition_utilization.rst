@@ -72,7 +72,7 @@ Horizontal usage at the buffer ends
 -----------------------------------
 
 The placed partition was routed globally on M2 to M5 with a 25% layer
-adjustment (``make route-partition``). Horizontal usage of M2 and M4 is
+adjustment (``make congestion-partition``). Horizontal usage of M2 and M4 is
 counted from the route guides per 0.57 um gcell, against 20.8 tracks. The
 strips are the rows between two buffers that follow each other in y, across
 both columns, where every wire that passes both columns must run.

@@ -38,3 +38,20 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-20,top_early_scan_by_chain,uncommitted,guillemot_cti,early_signoff,,,,,,,,signoff --early on the placed DEF of top_place_ten_chains (and of the run before it): SIGNOFF PARTIAL; lock placement exceptions constrained sdc pass
 2026-12-20,top_place_ten_chains,uncommitted,guillemot_cti,place,-0.065,-0.184,0.023,0.0991,,52291,39657,netlist of top_synth_ten_chains; clk_core worst -27.2 ps markers[12] to partition_match[0] (13 endpoints -119.1 ps); test_mode into partition 3 -65.2 ps; 20 chains of at most 355 flops; floorplan check passed
 2026-12-20,ci_layout_clean,uncommitted,both,early_signoff,,,,,,,,empty build folder; synth-partition 8 s place-partition 56 s views-partition 77 s synth-top 5 s place-top 69 s early-partition 79 s early-top 226 s check-floorplan 1 s; 521 s in all; both early runs SIGNOFF PARTIAL; DEFs identical to the main build; early-top on the netlist (TOP_EARLY_STAGE=synth) 111 s, SIGNOFF PARTIAL
+2026-12-20,partition_scan_stitch,uncommitted,link_partition,place,,,,,,,,chains stitched again by location after global placement (3 um serpentine; falling-edge flops first); first try found no chain behind the port buffers and inverter pairs of placement; then 3885 flops on 10 chains of 347 to 407; 19 dead buffers removed
+2026-12-20,partition_cts_first,uncommitted,link_partition,cts,0.072,0.000,0.010,,,,,macro clock gates climbed to the root; read gate ICGx1 on four rclk pins 759 ps late (24 hold buffers on each read address bit); 631 hold buffers
+2026-12-20,partition_cts,uncommitted,link_partition,cts,0.077,0.000,0.010,,,,,ICGx8DC and a BUFx12f at each rclk; level nearest a 40 to 50 ps lead; write leads 22.8 to 46.3 ps; read 18.3 ps; clk_core 143.6-148.3 ps; rx_clk 229.9-242.2 ps; 731 hold buffers (1.96%)
+2026-12-20,partition_route_pin_access,uncommitted,link_partition,global_route,,,,,,,,stopped with DRT-0073: 468 macro pins off the M4 tracks (buffers on the row grid); origins moved to a multiple of 48 nm
+2026-12-20,partition_route_supply_vias,uncommitted,link_partition,detailed_route,,,,0,41,,,41 violations at supply vias between the columns (buffers on rows 2.16 um apart left the columns 0.08 um apart in y); buffers kept at their band position on the 48 nm grid
+2026-12-20,partition_route,uncommitted,link_partition,finish,0.0854,0.000,0.0076,0,0,19774,4004,slow setup rx_clk +85.4 clk_core +203.5 ps; fast hold +7.6 ps; 58% utilization; 1113 hold buffers; write leads 29.2 to 39.2 ps and read 5.3 ps; rx_clk skew 57.6 insertion 263.3 ps; clk_core skew 7.2 ps; GDS written
+2026-12-20,partition_signoff_full,uncommitted,link_partition,signoff,0.0784,,0.0085,,0,19770,3011,SIGNOFF FAIL with 24 passed; every layout and timing check passed; power 16.99 mW; IR 0.21%; failed gatesim (ring_valid high in reset at 1.337 ns on both netlists) structure (31 unread inputs) crossings (583 unlisted) record; the first run could not build the bench without the bank model
+2026-12-20,top_cts_first,uncommitted,guillemot_cti,cts,-0.0004,,-0.160,,,,,bank gates hung on the capture gate's gated net (a walk that stopped at the ICG); banks 62 to 67 ps late; 10768 hold buffers hit the repair limit; hold -160 ps at bank wdata
+2026-12-20,top_cts_bank_gates_root,uncommitted,guillemot_cti,cts,0.039,0.000,0.010,,,,,walk passes clock gates on their free side and climbs to the root; bank leads 41.0 and 42.8 ps; 4886 hold buffers (6.06%; macro paths 4.29%)
+2026-12-20,top_groute_first,uncommitted,guillemot_cti,global_route,,,,3713,,,,stopped at round 23 of 30 and not converging; overflow at the notch corner (x 60 to 80; y 240 to 340); 992 nets cross y = 261.9 west of the tile
+2026-12-20,top_groute_channel_rows,uncommitted,guillemot_cti,global_route,,,,544,,,,rows beside the tile end at the partitions' east edge so the channel holds wires alone; 544 after 10 rounds; 942 after the repairs; detailed route stopped
+2026-12-20,top_groute_soft_channel,uncommitted,guillemot_cti,global_route,,,,690,,,,soft blockage in the channel below the tile pushed the logic east; worse (690 after 30 rounds); dropped
+2026-12-20,top_groute_adjustment,uncommitted,guillemot_cti,global_route,0.0316,0.000,,16,,,,layer adjustment 0.15 and 60 rounds; 16 gcell edges one track over (tightest 116% at 62.7 395.6); bank gates get a tree of their own under each ICG (leads 40.1 and 33.1 ps); 2698 hold buffers at the tree
+2026-12-20,top_route_banks_r0,uncommitted,guillemot_cti,detailed_route,,,,19,2755,,,2755 violations on M4 at the unmirrored banks (vias from M5 landed on pins right under the tracks); banks moved 5 sites east
+2026-12-20,top_route_pdn_spacing,uncommitted,guillemot_cti,detailed_route,0.0563,0.000,0.0091,,68,,,68 left: M8 and M9 straps 0.8 um apart (wide-metal rule wants 1.0) and notch pins off the M5 tracks; slow setup +56.3 fast hold +9.1 ps
+2026-12-20,top_route,uncommitted,guillemot_cti,finish,0.0467,0.000,0.0097,19,0,50173,40590,routed clean; flat func slow clk_core +51.1 rx_clk +45.2 ps; flat fast hold +9.3 ps; bank leads 38.3 and 37.8 ps; clk_core flat insertion 310.4 ps skew across levels 41.2 ps; 3053 hold buffers (3.43%); GDS with the partition merged
+2026-12-20,routed_checks,uncommitted,both,finish,,,,,,,,own checks on the routed DEFs and final netlists: scan shift pass at both levels (3885 and 22358 flops); hold buffers 2.86% and 3.43%; clock trees pass (flat clk_core 310.4 ps insertion 41.2 ps skew); flat timing pass in both modes and corners; floorplan check pass; cell mix stops on dbWire getShapes
