@@ -199,7 +199,7 @@ $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def: $(BUILD_DIR)/guillemot_cti/p
 	mkdir -p $(dir $@)
 	$(call write_def,$(TOP_RESULTS)/3_place.odb,$@)
 
-$(TOP_RESULTS)/4_cts.odb: $(BUILD_DIR)/guillemot_cti/cts.sha $(TOP_DEF)
+$(TOP_RESULTS)/4_cts.odb: $(BUILD_DIR)/guillemot_cti/cts.sha $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def
 	rm -f $(TOP_RESULTS)/4_*
 	$(call orfs,guillemot_cti,cts)
 	mkdir -p $(BUILD_DIR)/guillemot_cti/cts
