@@ -38,6 +38,7 @@ early: early-partition early-top
 # capture clock alone, at the slow and fast corners.
 PHY_CHECK_DIR = build/phy_check
 PHY_CHECK_NETLIST ?= build/link_partition/synth/link_partition.v
+PHY_CHECK_SPEF    ?=
 ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: check-phy-capture
@@ -50,7 +51,7 @@ check-phy-capture: $(PHY_CHECK_NETLIST)
 	  done; \
 	done
 	@failed=0; for corner in SS FF; do \
-	  LIB_DIR=$(PHY_CHECK_DIR)/$$corner CORNER=$$corner NETLIST=$(PHY_CHECK_NETLIST) \
+	  LIB_DIR=$(PHY_CHECK_DIR)/$$corner CORNER=$$corner NETLIST=$(PHY_CHECK_NETLIST) SPEF=$(PHY_CHECK_SPEF) \
 	    sta -no_init -exit scripts/check_phy_capture.tcl > $(PHY_CHECK_DIR)/$$corner.log 2>&1 || failed=1; \
 	  grep -E "^FIGURE|^PHY CAPTURE" $(PHY_CHECK_DIR)/$$corner.log; \
 	done; exit $$failed
@@ -61,10 +62,29 @@ ci-test:
 	$(MAKE) signoff-function place-partition equivalence-partition early check-floorplan \
 	  PARTITION_VIEW_STAGE=place
 
-# Every level from a clean checkout, then the whole sign-off of each
-signoff: place-partition place-top
-	$(SIGNOFF) run signoff/link_partition.toml
-	$(SIGNOFF) run signoff/guillemot_cti.toml
+# Every level from a clean checkout to GDS, the own checks on the routed
+# levels, then the whole sign-off of each level, one after the other. Every
+# step runs before the target fails, so one run shows every miss.
+ROUTED_CHECKS = check-scan-shift check-reset-state check-hold-buffers check-clock-tree \
+  check-flat-timing check-cell-mix check-floorplan check-phy-capture
+
+.PHONY: check-routed
+check-routed: route-top
+	status=0; \
+	for check in $(ROUTED_CHECKS); do \
+	  $(MAKE) $$check CHECK_STAGE=route \
+	    CHECK_SPEF_link_partition=$(PARTITION_RESULTS)/6_final.spef \
+	    PHY_CHECK_NETLIST=build/link_partition/route/link_partition.v \
+	    PHY_CHECK_SPEF=$(PARTITION_RESULTS)/6_final.spef || status=1; \
+	done; exit $$status
+
+signoff: route-top
+	status=0; \
+	$(MAKE) check-routed || status=1; \
+	$(SIGNOFF) run signoff/link_partition.toml || status=1; \
+	$(SIGNOFF) run signoff/guillemot_cti.toml || status=1; \
+	exit $$status
 
 help:
-	@echo "make bench | model | synth-partition | place-partition | synth-top | place-top | early | check-floorplan | ci-test"
+	@echo "make bench | model | synth-partition | place-partition | route-partition | views-partition"
+	@echo "     synth-top | place-top | route-top | early | check-floorplan | check-routed | ci-test | signoff"

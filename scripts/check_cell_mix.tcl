@@ -28,18 +28,24 @@ if {$share > 32.0} {
 # ROUTING LAYERS
 # The floorplan check judges wires above the level's top layer. Here the
 # layers in use are listed, and a database without signal wires fails,
-# because it has nothing to judge yet.
+# because it has nothing to judge yet. The router's database gives no
+# shapes from a wire in Tcl, so the layers are read from the DEF's NETS
+# section, where each segment names its layer after ROUTED or NEW.
 set used [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] == "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia]} {
-      dict incr used [[$shape getTechLayer] getName]
+set channel [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets} {
+    foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW) (\w+)} $line] {
+      dict incr used $layer
     }
   }
 }
+close $channel
 set layers [lsort -dictionary [dict keys $used]]
 if {[llength $layers] == 0} {
   puts "FIGURE signal_layers_$level none"

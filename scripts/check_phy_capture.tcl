@@ -9,7 +9,9 @@
 # the allowed insertion range, and fails on any negative slack.
 #
 # sta -no_init -exit scripts/check_phy_capture.tcl, with LIB_DIR (unpacked
-# Liberty of one corner), CORNER and NETLIST in the environment.
+# Liberty of one corner), CORNER and NETLIST in the environment. With SPEF
+# set as well (a routed netlist and its parasitics), the capture clock then
+# takes the insertion of the built rx_clk tree, and that figure is judged too.
 
 set lib_dir $::env(LIB_DIR)
 set corner $::env(CORNER)
@@ -45,6 +47,20 @@ foreach insertion {0 350} {
     set hold [get_property [lindex [find_timing_paths -from [get_ports rx_data*] -path_delay min] 0] slack]
     puts [format "FIGURE phy_setup_slack_%s_%dps %.1f" $corner $insertion $setup]
     puts [format "FIGURE phy_hold_slack_%s_%dps %.1f" $corner $insertion $hold]
+    if {$setup < 0 || $hold < 0} {
+        set failed 1
+    }
+}
+
+# The built tree, where the netlist is routed
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    unset_clock_latency [get_clocks rx_clk]
+    set_propagated_clock [get_clocks rx_clk]
+    set setup [get_property [lindex [find_timing_paths -from [get_ports rx_data*] -path_delay max] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -from [get_ports rx_data*] -path_delay min] 0] slack]
+    puts [format "FIGURE phy_setup_slack_%s_routed %.1f" $corner $setup]
+    puts [format "FIGURE phy_hold_slack_%s_routed %.1f" $corner $hold]
     if {$setup < 0 || $hold < 0} {
         set failed 1
     }
