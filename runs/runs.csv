@@ -55,3 +55,8 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-20,top_route_pdn_spacing,uncommitted,guillemot_cti,detailed_route,0.0563,0.000,0.0091,,68,,,68 left: M8 and M9 straps 0.8 um apart (wide-metal rule wants 1.0) and notch pins off the M5 tracks; slow setup +56.3 fast hold +9.1 ps
 2026-12-20,top_route,uncommitted,guillemot_cti,finish,0.0467,0.000,0.0097,19,0,50173,40590,routed clean; flat func slow clk_core +51.1 rx_clk +45.2 ps; flat fast hold +9.3 ps; bank leads 38.3 and 37.8 ps; clk_core flat insertion 310.4 ps skew across levels 41.2 ps; 3053 hold buffers (3.43%); GDS with the partition merged
 2026-12-20,routed_checks,uncommitted,both,finish,,,,,,,,own checks on the routed DEFs and final netlists: scan shift pass at both levels (3885 and 22358 flops); hold buffers 2.86% and 3.43%; clock trees pass (flat clk_core 310.4 ps insertion 41.2 ps skew); flat timing pass in both modes and corners; floorplan check pass; cell mix stops on dbWire getShapes
+2026-12-20,partition_rebuild,6a0b818,link_partition,finish,0.0854,0.000,0.0076,0,0,19774,4004,empty build folder on a new machine; make route-partition reproduced the routed partition of partition_route (same slacks; 39 s detailed route; about 2 min to GDS at 4 threads)
+2026-12-20,partition_signoff_pass,d544741,link_partition,signoff,0.0784,,0.0085,,0,19770,3011,SIGNOFF PASS with 27 checks passed (N/A: frozen antenna rebuilt levels goals faults record); power 16.99 mW (macros 11.74); IR 0.21%; clock skew 50.0 ps latency 199.9 ps; utilisation 58.2%; die 60.588 x 119.88 um core 58.428 x 117.72 um; coverage lines and branches 100%; mutants 86.7%; runs/signoff.csv recorded
+2026-12-20,top_crossings,d544741,guillemot_cti,synthesis,,,,,,,,structure and crossings on the top netlist: htrans[0] unread and 131 unlisted crossings; listed with schemes and reasons; 7 of 7 and 10 of 10 pass
+2026-12-20,top_rebuild,d903f19,guillemot_cti,finish,0.0467,0.000,0.0097,19,0,50173,40590,empty build folder; make route-top reproduced top_route (slow clk_core +46.7 ps own paths; fast hold +9.7 ps); the first try skipped the top floorplan and placement (TOP_DEF used before it was set) and stopped at the tree
+2026-12-20,routed_checks_rebuild,b873d0b,both,finish,,,,,,,,make check-routed on the rebuilt levels: every own check passes; hold buffers 2.86% and 3.43%; rx_clk skew 57.6 ps with the flow SPEF; SLVT 0.01% and 6.51%; signal layers M1-M5 and M1-M7; PHY capture on the routed partition SS +283.2 ps setup +1191.8 ps hold

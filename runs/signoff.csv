@@ -1,0 +1,17 @@
+name,figure,value
+link_partition,bench_event_latency_cycles,21
+link_partition,bench_event_period_cycles,168
+link_partition,bench_readout_cycles,112
+link_partition,cell_area_um2,3010.86
+link_partition,core_area_um2,6878.14
+link_partition,die_area_um2,7263.29
+link_partition,excepted_endpoints,5676
+link_partition,exceptions,8
+link_partition,hold_slack_ns,0.008504
+link_partition,max_delays_ns,0.891
+link_partition,period_ns,0.891
+link_partition,power_mw,16.9875
+link_partition,setup_slack_ns,0.078374
+link_partition,synth_cells,16858
+link_partition,timed_endpoints,17132
+link_partition,wire_length_um,107506
