@@ -88,3 +88,18 @@ signoff: route-top
 help:
 	@echo "make bench | model | synth-partition | place-partition | route-partition | views-partition"
 	@echo "     synth-top | place-top | route-top | early | check-floorplan | check-routed | ci-test | signoff"
+
+# LAYOUT PICTURES
+# The routed levels drawn from their DEFs into doc/layout/, for the README.
+# The pictures are generated files, committed with this target.
+PICTURE_DIR = doc/layout
+.PHONY: pictures
+pictures: route-top
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_DEF=build/link_partition/route/link_partition.def PICTURE_RESOLUTION=0.2 \
+	  PICTURE_PNG=$(PICTURE_DIR)/partition_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/scripts/save_picture.tcl > build/pictures_partition.log 2>&1
+	PICTURE_DEF=build/guillemot_cti/route/guillemot_cti.def PICTURE_RESOLUTION=0.5 \
+	  PICTURE_LEFS=$(PARTITION_VIEWS)/link_partition.lef \
+	  PICTURE_PNG=$(PICTURE_DIR)/top_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/scripts/save_picture.tcl > build/pictures_top.log 2>&1

@@ -38,7 +38,7 @@ First review
      - 1,280 bank inputs each need 50 ps of hold against 41 to 47 ps of clock-to-output at FF; buffering them takes 187 to 467 um2 against the top's budget of about 390 um2.
      - medium
      - Macro clock pins hung one level above the leaves of the registers that feed them, so that the macros are clocked 40 to 50 ps early.
-     - Open until the top's first clock tree and hold repair (hold-buffer area script, macro share).
+     - Own check ``make check-hold-buffers`` on the routed top (runs ``top_route`` and ``routed_checks``): 3,053 hold buffers, 241.6 um2, 3.43% of the top's cell area against 10%; the bank inputs take 1.20% (about 84.5 um2, 35% of the hold-buffer area), with the banks clocked 38.3 and 37.8 ps ahead of their registers.
    * - R5
      - 4 x 120 um of partitions and three 10 um channels fill the west edge, with no rows for port buffers, and a 150 um L leaves a 15 um tile channel.
      - low
@@ -94,7 +94,7 @@ the specification before the RTL was written.
      - The PHY launches with ``rx_clk`` at its own pins. Port budgets count from the clock at the registers, so up to 350 ps of insertion is credited to the PHY, and a rising-edge input register captures up to 200 ps after the data may change.
      - high
      - A falling-edge capture register ahead of R0, half a period after the launching edge, with margin both ways whatever the insertion. A timing check from the ``rx_clk`` port with propagated insertion is added to the own scripts once the partition has a tree.
-     - Own check ``make check-phy-capture`` (run ``phy_capture_check``): passes with the falling-edge register at SS and FF over 0 to 350 ps of insertion, and fails by 214 ps of hold on a rising-edge copy. Rerun with parasitics once the partition is routed.
+     - Own check ``make check-phy-capture`` (run ``phy_capture_check``): passes with the falling-edge register at SS and FF over 0 to 350 ps of insertion, and fails by 214 ps of hold on a rising-edge copy. On the routed partition with its parasitics and built ``rx_clk`` tree (``make check-routed``, run ``routed_checks``): setup +283.2 ps and hold +1,191.8 ps at SS, +231.8 and +1,281.0 ps at FF.
    * - S2
      - A link that leaves alignment in the last event before a marker restarts at the marker while the other links still hold words of the previous event, so every later event mixes two events unseen.
      - high
