@@ -103,3 +103,11 @@ pictures: route-top
 	  PICTURE_LEFS=$(PARTITION_VIEWS)/link_partition.lef \
 	  PICTURE_PNG=$(PICTURE_DIR)/top_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/scripts/save_picture.tcl > build/pictures_top.log 2>&1
+
+# BUMP ARRAY
+# The top's feed points for sign-off, generated and committed; the script
+# fails if the routed top's M9 straps are not where it assumes them.
+.PHONY: bumps
+bumps: route-top
+	python3 scripts/bump_sources.py build/guillemot_cti/route/guillemot_cti.def > signoff/guillemot_cti.bumps.toml.tmp
+	mv signoff/guillemot_cti.bumps.toml.tmp signoff/guillemot_cti.bumps.toml

@@ -1,4 +1,4 @@
-include = "signoff/guillemot_cti.limits.toml"
+include = ["signoff/guillemot_cti.limits.toml", "signoff/guillemot_cti.bumps.toml"]
 design = "designs/guillemot_cti.json"
 
 [files]
