@@ -6,8 +6,8 @@ calorimeter trigger processors. It receives 16 serial links from four PHY quads,
 checks and aligns them, stores each event in a ring-ordered bank array, and hands
 it to the cluster finder over a 512-bit valid/ready port. Every sixth bunch
 crossing brings one event, so the block takes one event per 168 core cycles and
-reads it out in 112. It is built on ASAP7 with OpenROAD-flow-scripts and our own
-Tcl hooks, from Verilog RTL.
+reads it out in 112. It is built on ASAP7 with OpenROAD-flow-scripts and the project's
+own Tcl hooks, from Verilog RTL.
 
 What is seen at the pins and registers is specified in the interface note;
 this document gives the structure behind it and derives
@@ -16,7 +16,7 @@ its sizes and margins.
 Levels and names
 ----------------
 
-We harden one partition and instantiate it four times at the top.
+One partition is hardened and instantiated four times at the top.
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +37,10 @@ We harden one partition and instantiate it four times at the top.
      - 18,000 to 20,000 (the requirement's estimate is 16,000)
      - 16 x fakeregfile_128x64 (ring banks)
 
-The sizing parameter is ``LINKS_PER_PARTITION``. We build 4, the planned value.
+The sizing parameter is ``LINKS_PER_PARTITION``. The build uses 4, the planned value.
 The first synthesis of each level records its cell count in the run table, and
 the choice is kept there. A 3-link partition would stretch the event period to
-eight crossings (224 core cycles) and need a gearbox, and we build it only if 3
+eight crossings (224 core cycles) and need a gearbox, which is to be built only if 3
 lands clearly nearer 20,000 cells than 4.
 
 Modes are ``func`` and ``shift``. SDC clock names are ``clk_core``, ``rx_clk``
@@ -150,7 +150,7 @@ Data path
 Per link, in the partition, on ``rx_clk``:
 
 1. Capture. A falling-edge register takes the 66 bits of the link at the west
-   edge. The PHY launches data with the clock at its own pins, and our rx tree
+   edge. The PHY launches data with the clock at its own pins, and the partition's rx tree
    delays the register clock by up to 350 ps. A rising-edge register would then
    capture up to 200 ps after the data may change. The falling edge sits half a
    period (1.25 ns) later, which leaves at least 0.25 ns of setup after the 1.0 ns
@@ -410,7 +410,7 @@ Test
 ----
 
 Full scan with ASAP7 SDFH flops (SDFL for the falling-edge capture registers),
-swapped and stitched by our own odb scripts. Each chain stays in one clock tree
+swapped and stitched by the project's own odb scripts. Each chain stays in one clock tree
 and holds at most 500 flops. A partition has ten chains (2,843 rx_clk flops need six and 1,042
 clk_core flops three) and the top twenty of its own (about 6,750 clk_core
 flops need fourteen, hclk one), on ``scan_in``/``scan_out``. No chain ends on the first stage of a
@@ -426,6 +426,15 @@ with their crossing numbers, and the counts of skipped and dropped events. The
 self-checking top-level testbench drives 16 link transmitters (scrambler,
 framing, CRC, bit offsets, skew up to 120 ns, error injection), a cluster-finder
 sink with random ``ring_ready``, and an AHB master. Its runs are listed with the tests.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c9bcdc ("Qualify ring_last by ring_valid"), the
+last change to ``rtl/``. Both levels were routed and signed off from it, and
+none of those runs called for an RTL change. From the freeze on, a change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+named in its commit message.
 
 Known weaknesses
 ----------------
@@ -445,6 +454,8 @@ closed.
   that it needs does not exist, and only 4 is supported.
 - A link that misses the orbit marker by its arming delay waits a whole orbit,
   while the other links overflow and the controller realigns again.
-- The static ``test_mode`` pin misses its 891 ps bound into partition 3 by
-  65 ps in the layout's own constraints (run ``top_test_pins``); sign-off
-  holds the pin by case analysis and does not time it.
+- The static ``test_mode`` pin missed its 891 ps bound into partition 3 by
+  65 ps in the layout's own constraints at placement (run
+  ``top_place_ten_chains``). The routed top meets it by 59.3 ps at SS (run
+  ``top_route``), with no margin set aside for it; sign-off holds the pin by
+  case analysis and does not time it.

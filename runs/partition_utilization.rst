@@ -11,8 +11,8 @@ Cause and fix
 
 Two buffers that follow each other in y stand in different columns, so
 their end halos never keep cells away from each other's body. A band only
-has to hold its buffer and one end halo. We set the halo to 1 um at the
-buffer ends and kept 2 um on the east and west faces, where the pins are
+has to hold its buffer and one end halo. The halo is 1 um at the
+buffer ends and 2 um on the east and west faces, where the pins are
 (``MACRO_PLACE_HALO = 2 1``, ``MACRO_ROWS_HALO_Y = 1``). The outline script
 now asks for a band of 28.0 + 1.0 = 29.0 um, which the core at 54% gives.
 
@@ -23,7 +23,7 @@ now asks for a band of 28.0 + 1.0 = 29.0 um, which the core at 54% gives.
    Outline: utilization at this core 53.5%
 
 The buffers stay centred in their bands, so the ends of two buffers that
-follow each other are 1.43 um apart. We also tried the other arrangement,
+follow each other are 1.43 um apart. The other arrangement was also tried,
 with the buffers of links 0 and 3 against the south and north core edges and
 the middle two spread evenly (gaps of 1.7 to 2.0 um). It routed worse, so it
 was dropped.

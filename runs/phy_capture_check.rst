@@ -7,7 +7,7 @@ partition netlist of commit 8682fc9, without parasitics, at SS and FF.
 The PHY launches ``rx_data`` with ``rx_clk`` at its own pins, so its budget
 (valid 1.0 ns after the edge, held 0.15 ns after the next) counts from the
 clock at the partition port. Sign-off counts port budgets from the mean clock
-at the registers, which credits our insertion to the PHY. The check applies
+at the registers, which credits the partition's insertion to the PHY. The check applies
 the insertion to the capture clock alone and times every ``rx_data`` input at
 0 and 350 ps, the limits of the rx_clk tree.
 

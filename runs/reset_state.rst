@@ -3,7 +3,7 @@ Four-state reset
 
 Every register behind a control output must leave reset with a known value.
 Sign-off simulates from random and all-ones starts, which hides a register
-that reset never reaches, so we run the netlists in four states from X
+that reset never reaches, so the check runs the netlists in four states from X
 (``make check-reset-state``). The netlists are scan-stitched, so the check
 runs on the netlists written from the placed DEFs rather than on the RTL.
 

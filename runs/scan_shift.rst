@@ -1,7 +1,7 @@
 Scan shift simulation
 =====================
 
-Sign-off does not trace scan chains, so we flush them ourselves
+Sign-off does not trace scan chains, so the project flushes them with its own check
 (``make check-scan-shift``). The netlist of each level is written from its
 placed DEF. The chains are traced in that netlist from every ``scan_in`` bit
 through buffers, inverters and the SI and QN pins of the scan flops to a
@@ -91,8 +91,8 @@ Notes
 
 - The floorplan check reports ``scan_flops_on_chains`` 6,464 of 6,818 at the
   top. Its tracer follows at most 12 repeaters between two flops, and hold and
-  slew repair put more than that on some top chains. Our trace allows 100 and
-  finds all 6,818, and the shift proves them. Tracing our netlist with a
+  slew repair put more than that on some top chains. The project's trace allows 100 and
+  finds all 6,818, and the shift proves them. Tracing the project's netlist with a
   limit of 12 gives the same 6,464.
 - The kit has simulation models of its RVT cells only. The LVT and SLVT
   models are renamed copies made at run time under ``build/``.

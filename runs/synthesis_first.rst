@@ -67,7 +67,7 @@ snapshot registers and the read port slices.
   Even at 1,500 cells the partition would end near 13,700, about 6,300 under
   the estimate.
 
-We keep ``LINKS_PER_PARTITION`` at 4, which lands nearer 20,000 and keeps the
+``LINKS_PER_PARTITION`` stays at 4, which lands nearer 20,000 and keeps the
 six-crossing event period. Layout adds port buffers, taps, the clock tree and
 repair buffers, which took the placed partition to 20,762 cells.
 
@@ -178,7 +178,7 @@ connected to every register of its domain. The paths meet their 891 ps bound,
 but the reset crossing rule of sign-off allows the raw reset to reach only
 synchronizer chains in functional mode.
 
-We built the partition once more from a copy of the RTL in which the bypass
+The partition was built once more from a copy of the RTL in which the bypass
 is an instantiated INVx1 and AO22x1 of the kit, which synthesis keeps:
 
 .. list-table::

@@ -2,8 +2,8 @@
 #
 # The PHY launches rx_data with rx_clk at its own pins, so its 0.15 ns hold
 # and 1.0 ns valid times count from the clock at the partition port, not from
-# the clock at our capture registers. Sign-off counts port budgets from the
-# mean register clock, which credits our insertion to the PHY. This check
+# the clock at the capture registers. Sign-off counts port budgets from the
+# mean register clock, which credits the partition's insertion to the PHY. This check
 # times every rx_data input with the insertion applied to the capture clock
 # only (-network_latency_included keeps it out of the launch) at both ends of
 # the allowed insertion range, and fails on any negative slack.
