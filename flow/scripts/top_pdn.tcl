@@ -12,10 +12,22 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 17.28 -offset 4.32
-# Straps of 1.6 um fall under the wide-metal rule, which wants 1.0 um
-# between them along their length.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 34.56 -offset 8.64
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 34.56 -offset 8.64
+# M8 and M9 carry the bump current across the block. Sign-off reads them
+# at 0.4 ohm a square, and the rules allow straps of 2 um at most, so each
+# rail's M9 strap is a bundle of two straps 1 um apart under its bumps. The
+# bundles alternate rails 17.28 um apart, so that a staggered bump array
+# lands each bump on a bundle of its own rail, with VDD at both edges. M8
+# crosses them every 4.32 um, alternating rails, so that M7 carries current
+# no further than 4.32 um to M8. The first grid (straps of 1.6 um on M8 and
+# M9 in pairs 2.6 um apart, 34.56 um between pairs) dropped 63.2 mV on VDD
+# at the banks, with no VDD strap in the east 35 um (run top_signoff_first);
+# single 2 um straps with the staggered bumps dropped 19.3 mV (run
+# top_ir_single_straps).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 15.28 -pitch 34.56 -offset 4.2 \
+  -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 15.28 -pitch 34.56 -offset 7.2 \
+  -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,10 +46,23 @@ define_pdn_grid -macro -cells link_partition -name partitions -voltage_domains C
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # RING BANKS
-# The core's M5 straps run on over each bank, and this grid only adds the vias
-# onto its M4 supply bars.
+# A bank draws about 6 mA over its M4 supply bars, 0.096 um wide. With the
+# core grid alone, the M5 straps crossed a bank once or twice a rail, and a
+# bank column under no M7 strap of a rail dropped 5 to 9 mV more than one
+# under such a strap (run top_ir_bundles). So each bank gets its own grid up
+# to M7: five pairs of M5 straps 1.08 um apart over its middle, clear of the
+# pin edges on either side, M6 pairs every 4.32 um, and two pairs of M7
+# straps, which meet the core's M8 over the bank.
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 define_pdn_grid -macro -cells fakeregfile_128x64 -name banks -voltage_domains CORE \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.56 \
+  -number_of_straps 5
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.16 -pitch 4.32 -offset 1.56 \
+  -number_of_straps 2
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid banks -layers {M7 M8}
