@@ -80,6 +80,9 @@ check-routed: route-top
 
 signoff: route-top
 	status=0; \
+	python3 scripts/bump_sources.py build/guillemot_cti/route/guillemot_cti.def \
+	  | cmp -s - signoff/guillemot_cti.bumps.toml \
+	  || { echo "The bump array does not match the routed top: run make bumps"; status=1; }; \
 	$(MAKE) check-routed || status=1; \
 	$(SIGNOFF) run signoff/link_partition.toml || status=1; \
 	$(SIGNOFF) run signoff/guillemot_cti.toml || status=1; \

@@ -404,7 +404,12 @@ Of the 3% static drop per rail, the partitions take 0.7% and the top 2.3%,
 because the two add and the top carries the banks and the long path from the
 bumps. Macro power is 2.0 mW per bank and 1.0 mW per deskew buffer. Partitions
 have a mesh on M1 to M5 with M5 supply pins. The top adds M6 and M7 and a mesh to
-M9 fed at a bump array. SLVT is held under 32% of cells at each level.
+M9 fed at a bump array. Sign-off reads M8 and M9 at 0.4 ohm a square and the
+rules allow straps of 2 um at most, so the top's M9 carries each rail in
+bundles of two straps, the bundles alternating rails 17.28 um apart under a
+staggered bump array (34.56 um a rail), and M8 crosses them every 4.32 um.
+The banks draw about 6 mA each from M4 bars 0.096 um wide, so each bank has a
+grid of its own up to M7. SLVT is held under 32% of cells at each level.
 
 Test
 ----

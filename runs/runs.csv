@@ -60,3 +60,8 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-20,top_crossings,d544741,guillemot_cti,synthesis,,,,,,,,structure and crossings on the top netlist: htrans[0] unread and 131 unlisted crossings; listed with schemes and reasons; 7 of 7 and 10 of 10 pass
 2026-12-20,top_rebuild,d903f19,guillemot_cti,finish,0.0467,0.000,0.0097,19,0,50173,40590,empty build folder; make route-top reproduced top_route (slow clk_core +46.7 ps own paths; fast hold +9.7 ps); the first try skipped the top floorplan and placement (TOP_DEF used before it was set) and stopped at the tree
 2026-12-20,routed_checks_rebuild,b873d0b,both,finish,,,,,,,,make check-routed on the rebuilt levels: every own check passes; hold buffers 2.86% and 3.43%; rx_clk skew 57.6 ps with the flow SPEF; SLVT 0.01% and 6.51%; signal layers M1-M5 and M1-M7; PHY capture on the routed partition SS +283.2 ps setup +1191.8 ps hold
+2026-12-20,top_signoff_first,6bab76a,guillemot_cti,signoff,0.0693,,0.0095,,0,50173,6729,SIGNOFF FAIL with 28 passed; only ir failed: VDD 10.04% (63.2 mV at bank 7) and VSS 5.85% (36.8 mV at bank 9) against 2.3% with bumps 69.12 um apart on each 1.6 um M9 strap and no VDD strap in the east 35 um; power 146.1 mW (macros 130.7: 16 banks 62.6 and 4 partitions 68.0); skew 23.7 ps; utilisation 52.1%; die 151.632 x 523.8 um core 149.472 x 521.64 um
+2026-12-20,top_ir_single_straps,uncommitted,guillemot_cti,signoff,,,,34,0,,,trial grid in a second build folder: M8 and M9 2.0 um (the rules allow no more; 4.0 stopped pdngen with PDN-0107), M9 rails alternating 17.28 um apart, staggered bumps 34.56 um apart on each strap, five M5 strap pairs over each bank; --only power,ir without the partitions power: VDD 3.07% (19.3 mV at bank 11 by the east edge) VSS 2.48%; slow clk_core +25.2 ps; routed with 0 violations
+2026-12-20,top_ir_bundles,uncommitted,guillemot_cti,signoff,0.0610,,,21,0,,,trial in the second build folder: M9 bundles of two 2 um straps a rail 17.28 um apart with VDD at both edges and M8 every 4.32 um; --only power,ir without the partitions power: VDD 2.326% (14.7 mV at bank 8) VSS passed; bank columns under no VDD M7 strap 5 to 9 mV worse; slow clk_core +61.0 ps; routed with 0 violations
+2026-12-20,top_ir_bank_grid,c0e777e,guillemot_cti,signoff,0.0374,,0.0199,18,0,,,trial in the second build folder: each bank its own grid up to M7 (M5 pairs 1.08 um apart, M6 pairs every 4.32 um, two M7 pairs) on top of top_ir_bundles; --only power,ir without the partitions power: IR 1.31% (8.2 mV), both rails pass; slow clk_core +37.4 ps, fast hold +19.9 ps in the flow report; routed with 0 violations
+2026-12-20,ci_clean_clone,2de2f86,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: lock design bench coverage mutants pass; partition placed and proved equal; top placed on the placed partition views; early sign-off of both levels SIGNOFF PARTIAL; floorplan check passes; 14 min 19 s; exit 0
