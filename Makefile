@@ -65,6 +65,9 @@ ci-test:
 # Every level from a clean checkout to GDS, the own checks on the routed
 # levels, then the whole sign-off of each level, one after the other. Every
 # step runs before the target fails, so one run shows every miss.
+# SIGNOFF_FLAGS passes options to both runs, such as --record after a change
+# that moves the recorded figures.
+SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = check-scan-shift check-reset-state check-hold-buffers check-clock-tree \
   check-flat-timing check-cell-mix check-floorplan check-phy-capture
 
@@ -84,8 +87,8 @@ signoff: route-top
 	  | cmp -s - signoff/guillemot_cti.bumps.toml \
 	  || { echo "The bump array does not match the routed top: run make bumps"; status=1; }; \
 	$(MAKE) check-routed || status=1; \
-	$(SIGNOFF) run signoff/link_partition.toml || status=1; \
-	$(SIGNOFF) run signoff/guillemot_cti.toml || status=1; \
+	$(SIGNOFF) run signoff/link_partition.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/guillemot_cti.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 help:

@@ -65,3 +65,7 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-20,top_ir_bundles,uncommitted,guillemot_cti,signoff,0.0610,,,21,0,,,trial in the second build folder: M9 bundles of two 2 um straps a rail 17.28 um apart with VDD at both edges and M8 every 4.32 um; --only power,ir without the partitions power: VDD 2.326% (14.7 mV at bank 8) VSS passed; bank columns under no VDD M7 strap 5 to 9 mV worse; slow clk_core +61.0 ps; routed with 0 violations
 2026-12-20,top_ir_bank_grid,c0e777e,guillemot_cti,signoff,0.0374,,0.0199,18,0,,,trial in the second build folder: each bank its own grid up to M7 (M5 pairs 1.08 um apart, M6 pairs every 4.32 um, two M7 pairs) on top of top_ir_bundles; --only power,ir without the partitions power: IR 1.31% (8.2 mV), both rails pass; slow clk_core +37.4 ps, fast hold +19.9 ps in the flow report; routed with 0 violations
 2026-12-20,ci_clean_clone,2de2f86,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: lock design bench coverage mutants pass; partition placed and proved equal; top placed on the placed partition views; early sign-off of both levels SIGNOFF PARTIAL; floorplan check passes; 14 min 19 s; exit 0
+2026-12-20,top_route_grid,c0e777e,guillemot_cti,finish,0.0374,0.000,0.0199,18,0,,,make route-top in the main build folder with the new grid; the same DEF as top_ir_bank_grid; slow clk_core +37.4 ps own paths; 18 gcell edges one track over at global route, 0 violations after detailed route
+2026-12-20,routed_checks_grid,d0596fb,both,finish,,,,,,,,make check-routed on the top with the new grid: every own check passes; flat setup +34.6 ps clk_core (slow) hold +4.4 ps clk_core (fast); clk_core insertion 330.3 ps skew across levels 46.7 ps; rx_clk skew 57.6 insertion 265.9 ps; hold buffers 2.86% and 3.47% (top: scan 2.22 macro 0.77 crossing 0.25 other 0.24); SLVT 0.01% and 5.78%; scan shift 3885 and 22358 flops; channels 10.04 to 11.88 um
+2026-12-20,top_signoff_grid,d0596fb,guillemot_cti,signoff,0.0693,,0.0095,,0,,,SIGNOFF FAIL with 28 passed; only ir failed: VDD 2.84% (17.9 mV) and VSS 2.75% (17.3 mV) at u_partition_2; the banks now pass; sign-off feeds each partition its 16.99 mW at the middle of its M5 pins, so the two top M6 straps nearest that line carried most of it; mutants 26 of 30 and 20 of 20 with the four listed survivors
+2026-12-20,top_ir_partition_grid,uncommitted,guillemot_cti,signoff,0.0341,,0.0098,27,0,,,trial in the second build folder: the top own M6 pairs every 4.32 um and M7 pairs every 8.64 um over each partition; --only power,ir,levels with the partitions power (the partition GDS of its signed-off run): IR 1.77% (11.1 mV at u_partition_2 VSS); VDD 10.6 mV; slow clk_core +34.1 ps fast hold +9.8 ps in the flow report; 27 gcell edges one track over at global route; routed with 0 violations

@@ -39,11 +39,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# A partition brings its supply pins on M5, and the top's M6 straps cross it.
-# The halo keeps the top's own M5 straps and rails out of the partition.
+# A partition brings its supply pins on M5 and draws about 27 mA a rail over
+# 60 by 120 um. Sign-off feeds each partition's current into the middle of
+# its M5 pins, so the top's M6 and M7 over a partition carry it from that
+# line; with the core's M6 every 8.64 um and M7 every 17.28 um a rail, the
+# partitions dropped 12.8 to 17.9 mV (run top_signoff_grid). Over each
+# partition the top has its own M6 pairs every 4.32 um and M7 pairs every
+# 8.64 um, which meet the core's M8. The halo keeps the top's own M5 straps
+# and rails out of the partition.
 define_pdn_grid -macro -cells link_partition -name partitions -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.54
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.16 -pitch 8.64 -offset 2.16
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # RING BANKS
 # A bank draws about 6 mA over its M4 supply bars, 0.096 um wide. With the
