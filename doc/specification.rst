@@ -459,6 +459,16 @@ closed.
   that it needs does not exist, and only 4 is supported.
 - A link that misses the orbit marker by its arming delay waits a whole orbit,
   while the other links overflow and the controller realigns again.
+- In shift mode the reset bypass carries ``core_rst_n`` from the top's port
+  through about 370 ps of buffers into partition 0 and on to its read masks,
+  where the flat check meets the 891 ps bound by only 0.6 ps at SS (run
+  ``release_signoff``, ``make check-flat-timing``). The bound is the
+  project's own for the resets; sign-off times the partitions by their views
+  and does not see this path.
+- Sign-off feeds each partition's power into the middle of its M5 supply
+  pins, which is harsher on the top's grid than the partition's real current,
+  spread along those pins. The top's grid over the partitions is sized for
+  that model; no analysis of the spread current has been made.
 - The static ``test_mode`` pin missed its 891 ps bound into partition 3 by
   65 ps in the layout's own constraints at placement (run
   ``top_place_ten_chains``). The routed top meets it by 59.3 ps at SS (run

@@ -61,11 +61,42 @@ out, so their figures are a little low in the west).
        every 4.32 um alternating rails
      - 14.7 mV, 2.33%
      - passed
-   * - @LAST_RUN@
+   * - ``top_ir_bank_grid``
      - a grid of each bank's own up to M7 (M5 pairs 1.08 um apart, M6 pairs
        every 4.32 um, two M7 pairs), meeting the core's M8 over the bank
-     - @LAST_VDD@
-     - @LAST_VSS@
+     - 6.9 mV, 1.10%
+     - 8.2 mV, 1.31%
+   * - ``top_signoff_grid``
+     - the same grid, whole run with the partitions' power
+     - 17.9 mV, 2.84% (partition 2)
+     - 17.3 mV, 2.75% (partition 2)
+   * - ``top_ir_partition_grid``
+     - the top's own M6 pairs every 4.32 um and M7 pairs every 8.64 um over
+       each partition, with the partitions' power
+     - 10.6 mV, 1.68%
+     - 11.1 mV, 1.77%
+
+The first three trials judged the grid without the partitions' power, which
+sign-off counts only where the partition's own signed-off run judged the same
+GDS (the ``levels`` check), and a partition rebuilt in the second folder
+differs from it in the GDS time stamps. The whole run on the main build
+(``top_signoff_grid``) counted it and failed at the partitions instead:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1128 s
+           fail drop/VDD: 2.8386 % (at most 2.3), 17.9 mV at u_partition_2 (35.616, 327.78)
+           fail drop/VSS: 2.7452 % (at most 2.3), 17.3 mV at u_partition_2 (35.424, 327.78)
+
+Sign-off feeds each partition's 16.99 mW (27 mA a rail) into the middle of
+its 27 M5 supply pins, a line across the partition at half its height. The
+current file of that run shows it leaving through the two core M6 straps
+nearest that line (2.7 mA through each of their vias to M7). The top's grid
+over each partition now has M6 pairs every 4.32 um and M7 pairs every 8.64 um
+of its own, meeting the core's M8. With the partition GDS of its signed-off
+run copied in, ``--only power,ir,levels`` on that grid (run
+``top_ir_partition_grid``) gave 1.77% (11.1 mV on VSS at partition 2, 10.6 mV
+on VDD at partition 0) with the banks below that.
 
 In ``top_ir_bundles`` the banks of the two west columns, under no VDD M7
 strap, dropped 11 to 14.7 mV, and those of the east columns, with an M7
@@ -91,4 +122,5 @@ Timing and routing
 Every trial routed with no violation. Global routing ended with 18 to 34
 gcell edges one track over, as before, and the detailed router cleared
 them. The slow-corner ``clk_core`` slack of the flow's final report moved
-between +25.2 and +61.0 ps over the trials.
+between +25.2 and +61.0 ps over the trials (+34.1 ps on the last grid), and
+its fast-corner hold stayed at +9.8 ps or more.
