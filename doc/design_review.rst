@@ -33,7 +33,7 @@ First review
      - The fakeregfile Liberty charges 1.345 pJ per clock edge, about 3 mW per pin; ungated, the 32 macros draw about 214 mW against 48 mW and break the IR split.
      - medium
      - Macro clocks gated by their port enables; IR split 0.7% partition and 2.3% top; power read at the first top with a grid.
-     - Open until the first gridded top with the sustained workload (``macro_power_mw``, ``ir_drop_pct``).
+     - Sign-off of the gridded top with the sustained workload (runs ``top_signoff_first`` to ``release_signoff``, record ``runs/top_power_grid.rst``): ``macro_power_mw`` 130.7 of 146.3 mW, the 16 banks 62.6 mW (3.9 mW each) and the 4 partitions 68.0 mW, in each of which the four deskew buffers take 11.7 mW; the 32 macros draw 109.6 mW against the 214 mW ungated. ``ir_drop_pct`` 10.04% on the first grid, 1.77% on the last, plus 0.21% in the partition, 1.98% against 3%.
    * - R4
      - 1,280 bank inputs each need 50 ps of hold against 41 to 47 ps of clock-to-output at FF; buffering them takes 187 to 467 um2 against the top's budget of about 390 um2.
      - medium

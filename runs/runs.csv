@@ -69,3 +69,5 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-20,routed_checks_grid,d0596fb,both,finish,,,,,,,,make check-routed on the top with the new grid: every own check passes; flat setup +34.6 ps clk_core (slow) hold +4.4 ps clk_core (fast); clk_core insertion 330.3 ps skew across levels 46.7 ps; rx_clk skew 57.6 insertion 265.9 ps; hold buffers 2.86% and 3.47% (top: scan 2.22 macro 0.77 crossing 0.25 other 0.24); SLVT 0.01% and 5.78%; scan shift 3885 and 22358 flops; channels 10.04 to 11.88 um
 2026-12-20,top_signoff_grid,d0596fb,guillemot_cti,signoff,0.0693,,0.0095,,0,,,SIGNOFF FAIL with 28 passed; only ir failed: VDD 2.84% (17.9 mV) and VSS 2.75% (17.3 mV) at u_partition_2; the banks now pass; sign-off feeds each partition its 16.99 mW at the middle of its M5 pins, so the two top M6 straps nearest that line carried most of it; mutants 26 of 30 and 20 of 20 with the four listed survivors
 2026-12-20,top_ir_partition_grid,uncommitted,guillemot_cti,signoff,0.0341,,0.0098,27,0,,,trial in the second build folder: the top own M6 pairs every 4.32 um and M7 pairs every 8.64 um over each partition; --only power,ir,levels with the partitions power (the partition GDS of its signed-off run): IR 1.77% (11.1 mV at u_partition_2 VSS); VDD 10.6 mV; slow clk_core +34.1 ps fast hold +9.8 ps in the flow report; 27 gcell edges one track over at global route; routed with 0 violations
+2026-12-21,release_signoff,2ed07e8,both,signoff,0.0551,,0.0099,27,0,52281,6909,make signoff SIGNOFF_FLAGS="--record -j 6" in a clean clone: both levels to GDS in 10 min; every own check passes (top hold buffers 6.27%; clk_core insertion 319.0 ps skew across levels 60.6 ps; flat shift SS +0.6 ps on the reset bypass); partition SIGNOFF PASS (27 passed); top SIGNOFF FAIL with 28 passed and electrical failed (slew 0.3459 ns against 0.32 ns at rebuffer17197/A; now in signoff/pending); top IR 1.77%; power 146.3 mW; 78 min in all; runs/signoff.csv recorded
+2026-12-21,ci_clean_clone_final,3b505db,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: every step passes; 13 min 50 s; exit 0
