@@ -127,31 +127,50 @@ Top supply grid
 ---------------
 
 The top has M1 and M2 rails, then straps that alternate in direction up to
-M9, where its supply pins are. A partition's M5 pins are joined by the top's
-M6 straps, and each bank's M4 bars by the M5 straps that run over it.
+M9, where its supply pins are. The pitch below is that of one rail; VDD and
+VSS alternate within it. Over each partition the top adds M6 and M7 straps of
+its own, joined to the partition's M5 pins, and over each bank a grid of its
+own from M5 to M7, joined to the bank's M4 bars.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Width (um)
-     - Pitch (um)
+     - Pitch of a rail (um)
+     - Over a partition
+     - Over a bank
    * - M5
      - 0.12
      - 5.4
+     - none (the partition's own pins)
+     - 0.12 every 1.08, five pairs
    * - M6
      - 0.288
      - 8.64
+     - 0.288 every 4.32
+     - 0.288 every 4.32
    * - M7
      - 0.544
      - 17.28
-   * - M8, M9
-     - 1.6
-     - 34.56
+     - 0.544 every 8.64
+     - two pairs 4.32 apart
+   * - M8
+     - 2.0
+     - 8.64 (the rails alternate every 4.32)
+     -
+     -
+   * - M9
+     - two straps of 2.0, 1.0 apart
+     - 34.56 (bundles of the rails alternate every 17.28)
+     -
+     -
 
 The V6 cuts are given a pitch of 0.08 um and the V8 cuts 0.114 um, because
-the default via arrays break the spacing and wire rules of the kit. IR drop
-against the 2.3% budget has not been analysed yet.
+the default via arrays break the spacing and wire rules of the kit. The
+static drop is 1.77% against the top's 2.3% (run ``release_signoff``); the
+grid's derivation from the first drop of 10.04% is recorded in
+``runs/top_power_grid.rst``.
 
 Scan chains
 -----------
