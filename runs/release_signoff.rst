@@ -114,3 +114,8 @@ The whole ``make signoff`` took 78 minutes of wall time (416 minutes of
 processor time): about 10 for the layout, 3 for the own checks, 16 for the
 partition's sign-off and 49 for the top's, of which the top's DRC took 2,956
 seconds and its mutants as long, side by side.
+
+The same layout, rebuilt by ``make route-top`` in the main build folder (the
+same DEF), was signed off once more with ``signoff/pending`` in place (run
+``top_signoff_open``): ``SIGNOFF OPEN`` with 29 checks passed, ``electrical``
+open, and ``record`` passing against the figures of this run.
