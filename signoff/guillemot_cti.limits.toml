@@ -84,3 +84,8 @@ max = 112
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 24
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 79425

@@ -47,3 +47,8 @@ top_supply_layer = "M5"
 [power]
 corner = "SS"
 macro_mw.fakeregfile_64x64 = 1.0
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 7264
