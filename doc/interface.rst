@@ -222,10 +222,44 @@ high, and hold still while it is.
 
 Partition timing at the port, in ``clk_core`` edges: ``read_issue`` captured at
 edge n gives ``word_valid`` and ``word_data`` after edge n+2, and reduces
-``link_words`` after edge n+2. ``word_valid`` stays low for a ``read_issue`` that
-meets an empty buffer, a realignment or a reset; the top counts that step as
-lost. ``reg_req`` captured at edge n gives ``reg_ack`` and ``reg_rdata`` after
-edge n+1, for one cycle. Requests are at most one in two cycles.
+``link_words`` after edge n+2. ``word_data`` keeps the words of the last read
+until the next one. ``reg_req`` captured at edge n gives ``reg_ack`` after edge
+n+1, for one cycle, with ``reg_rdata`` read from the registers as they stood
+after edge n. Requests are at most one in two cycles. ``reg_addr`` is the word
+address within the partition's 256 bytes of the register map, so PART_CONTROL is
+word 0, PART_STATUS word 1, and LINK_STATUS to LINK_EVENTS of link l are words
+4+4l to 7+4l.
+
+A ``read_issue`` captured at edge n reads one word from every buffer only if each
+link shows at least one word in ``link_words`` after edge n, not counting the
+word taken by an answered ``read_issue`` of edge n-1. Otherwise ``word_valid``
+stays low after edge n+2 and nothing advances. An empty buffer is never read,
+and the buffers that hold words keep them for the next read. The top counts such
+a step as lost. ``word_valid`` also stays low in the cases below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``read_issue`` that gets no word
+     - What the other ports show
+   * - realignment
+     - captured from the edge that captures ``realign_req`` high up to the edge
+       before the one that captures it low
+     - From the next edge on, ``link_words`` reads 0 and ``aligned`` is low
+       until the links align again. Every word held is discarded.
+   * - rx reset
+     - captured at the second ``clk_core`` edge after ``rx_rst_n`` falls or
+       later, until the next realignment (one captured at the first edge may
+       be answered)
+     - ``rx_reset`` is set and ``link_words`` reads 0 within three core cycles
+       of the fall. ``link_words`` stays 0 until the links write again after
+       the next realignment.
+   * - core reset
+     - captured at edge n, with the reset asserted before edge n+2
+     - Every output but ``word_data`` is at its reset value from the first
+       edge after the fall (``link_status`` 0x80000000 for each link, the
+       others 0). A read cut by the reset can change ``word_data``.
 
 Realignment handshake: the top raises ``realign_req`` and holds it. The partition
 stops every write, clears both pointers of all four buffers, and raises
@@ -233,6 +267,23 @@ stops every write, clears both pointers of all four buffers, and raises
 pointers. The top drops ``realign_req`` only after all four acknowledgements are
 high, and raises it again only after all four are low. Links arm for the next
 orbit marker when they see ``realign_req`` fall.
+
+The request may rise at any point of an event. The event in progress is then
+cut, and the first word read after the links have aligned again is step 0 of
+the marker event on every link.
+
+If the quad's rx reset is asserted after ``realign_req`` rises and before
+``realign_ack`` does, the write sides confirm again only after their reset
+synchronizer has released and the request has passed their request
+synchronizer anew. ``realign_ack`` therefore rises no earlier than the third
+``clk_core`` edge after the fifth rising ``rx_clk`` edge that follows the rise
+of ``rx_rst_n``.
+
+``realign_req`` may stay high across a core reset. The partition then takes it
+as a new request once the reset has ended. The core reset clears each write
+side's request synchronizer from its asynchronous catch, so in functional mode
+the write sides drop their confirms during the reset and the handshake
+completes as usual, however short the reset.
 
 Link format
 -----------
@@ -501,12 +552,31 @@ Byte addresses. RW registers reset to the value given. RO counters count modulo
 
 Link l of partition p (l = 0 to 3) is global link 4p+l, so link 5 has its
 registers at 0x1120 to 0x112C. The link registers are core-side copies of
-counters that run on ``rx_clk``, refreshed about every 16 core cycles. A copy
-that has not been refreshed for 256 core cycles, or whose quad is in reset, reads
-with STALE set and its last values. A read never waits on ``rx_clk``. The
-OVERFLOW, EVENT_MISMATCH and LOCK_LOST bits are sticky until the next
-realignment. A write to SCRATCH and a read of it meet only in order: the bus
-performs one transfer at a time.
+counters that run on ``rx_clk``. Each partition refreshes its copies of all four
+links by a toggle handshake with its rx side, at the edges below, while the
+quad is out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - Request
+     - the 16th ``clk_core`` edge after the core reset ends, then the 15th after
+       each copy is taken
+   * - Hold register loaded, with the counters as they stood before the edge
+     - the third rising ``rx_clk`` edge after the request
+   * - Copy taken
+     - the fourth ``clk_core`` edge after that ``rx_clk`` edge
+
+A refresh therefore comes every 16 core cycles plus the round trip, 24 to 27
+core cycles at the nominal periods. A partition register read captured at the
+edge that takes a copy, or later, returns that copy. A copy that has not been
+refreshed for 256 core cycles (a read captured 256 or more edges after the edge
+that took it), or whose quad is in reset, reads with STALE set and its last
+values. A read never waits on ``rx_clk``. The OVERFLOW, EVENT_MISMATCH and
+LOCK_LOST bits are sticky until the next realignment. A write to SCRATCH and a
+read of it meet only in order: the bus performs one transfer at a time.
 
 Reset of one domain alone
 -------------------------

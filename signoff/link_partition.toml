@@ -23,6 +23,14 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
+# PARTITION BENCH
+# The partition alone at its ports, with the bench in the top's role
+[[extra_bench]]
+top = "partition_tb"
+files = ["tb/bench_report.sv", "tb/guillemot_model.sv", "tb/link_transmitter.sv", "tb/partition_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=empty +seed=2", "+test=realign +seed=3", "+test=rx_reset +seed=4",
+            "+test=core_reset +seed=5", "+test=snapshot +seed=6", "+test=registers +seed=7"]
+
 # PORT BUDGETS TOWARD THE TOP
 # Derived in the constraints from the top's clock-to-output, wire and setup.
 [[timing.port]]
