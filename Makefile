@@ -16,6 +16,7 @@ endef
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/eco.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/targets.mk
@@ -56,14 +57,16 @@ check-phy-capture: $(PHY_CHECK_NETLIST)
 	  grep -E "^FIGURE|^PHY CAPTURE" $(PHY_CHECK_DIR)/$$corner.log; \
 	done; exit $$failed
 
-# The test command of CI. The top is placed on views of the placed
-# partition, so CI neither routes nor builds clock trees.
+# The test command of CI. The partition testbench runs beside the top's,
+# and the top is placed on views of the placed partition, so CI neither
+# routes nor builds clock trees.
 ci-test:
-	$(MAKE) signoff-function place-partition equivalence-partition early check-floorplan \
+	$(MAKE) signoff-function bench-partition place-partition equivalence-partition early check-floorplan \
 	  PARTITION_VIEW_STAGE=place
 
-# Every level from a clean checkout to GDS, the own checks on the routed
-# levels, then the whole sign-off of each level, one after the other. Every
+# Every level from a clean checkout to GDS and through the top's ECO stage,
+# the own checks on the final levels, then the whole sign-off of each level,
+# one after the other. Every
 # step runs before the target fails, so one run shows every miss.
 # SIGNOFF_FLAGS passes options to both runs, such as --record after a change
 # that moves the recorded figures.
@@ -72,18 +75,22 @@ ROUTED_CHECKS = check-scan-shift check-reset-state check-hold-buffers check-cloc
   check-flat-timing check-cell-mix check-floorplan check-phy-capture
 
 .PHONY: check-routed
-check-routed: route-top
+check-routed: final-top final-partition
 	status=0; \
 	for check in $(ROUTED_CHECKS); do \
-	  $(MAKE) $$check CHECK_STAGE=route \
-	    CHECK_SPEF_link_partition=$(PARTITION_RESULTS)/6_final.spef \
-	    PHY_CHECK_NETLIST=build/link_partition/route/link_partition.v \
-	    PHY_CHECK_SPEF=$(PARTITION_RESULTS)/6_final.spef || status=1; \
+	  $(MAKE) $$check CHECK_STAGE=final \
+	    CHECK_SPEF_link_partition=$(PARTITION_FINAL_DIR)/link_partition.spef \
+	    FLAT_PARTITION_NETLIST=$(PARTITION_FINAL_DIR)/link_partition.v \
+	    FLAT_PARTITION_SPEF=$(PARTITION_FINAL_DIR)/link_partition.spef \
+	    FLAT_TOP_NETLIST=$(TOP_FINAL_DIR)/guillemot_cti.v \
+	    FLAT_TOP_SPEF=$(TOP_FINAL_DIR)/guillemot_cti.spef \
+	    PHY_CHECK_NETLIST=$(PARTITION_FINAL_DIR)/link_partition.v \
+	    PHY_CHECK_SPEF=$(PARTITION_FINAL_DIR)/link_partition.spef || status=1; \
 	done; exit $$status
 
-signoff: route-top
+signoff: final-top final-partition
 	status=0; \
-	python3 scripts/bump_sources.py build/guillemot_cti/route/guillemot_cti.def \
+	python3 scripts/bump_sources.py $(TOP_FINAL_DIR)/guillemot_cti.def \
 	  | cmp -s - signoff/guillemot_cti.bumps.toml \
 	  || { echo "The bump array does not match the routed top: run make bumps"; status=1; }; \
 	$(MAKE) check-routed || status=1; \
@@ -100,12 +107,12 @@ help:
 # The pictures are generated files, committed with this target.
 PICTURE_DIR = doc/layout
 .PHONY: pictures
-pictures: route-top
+pictures: final-top final-partition
 	mkdir -p $(PICTURE_DIR)
-	PICTURE_DEF=build/link_partition/route/link_partition.def PICTURE_RESOLUTION=0.2 \
+	PICTURE_DEF=$(PARTITION_FINAL_DIR)/link_partition.def PICTURE_RESOLUTION=0.2 \
 	  PICTURE_PNG=$(PICTURE_DIR)/partition_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/scripts/save_picture.tcl > build/pictures_partition.log 2>&1
-	PICTURE_DEF=build/guillemot_cti/route/guillemot_cti.def PICTURE_RESOLUTION=0.5 \
+	PICTURE_DEF=$(TOP_FINAL_DIR)/guillemot_cti.def PICTURE_RESOLUTION=0.5 \
 	  PICTURE_LEFS=$(PARTITION_VIEWS)/link_partition.lef \
 	  PICTURE_PNG=$(PICTURE_DIR)/top_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/scripts/save_picture.tcl > build/pictures_top.log 2>&1
@@ -114,6 +121,6 @@ pictures: route-top
 # The top's feed points for sign-off, generated and committed; the script
 # fails if the routed top's M9 straps are not where it assumes them.
 .PHONY: bumps
-bumps: route-top
-	python3 scripts/bump_sources.py build/guillemot_cti/route/guillemot_cti.def > signoff/guillemot_cti.bumps.toml.tmp
+bumps: final-top
+	python3 scripts/bump_sources.py $(TOP_FINAL_DIR)/guillemot_cti.def > signoff/guillemot_cti.bumps.toml.tmp
 	mv signoff/guillemot_cti.bumps.toml.tmp signoff/guillemot_cti.bumps.toml

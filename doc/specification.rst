@@ -386,11 +386,20 @@ Clock structure
 ``clk_core`` and ``rx_clk`` trees, and the top balances its registers to the
 partitions' insertion. Macro clock pins are taken off the macro tree and hung on
 the register tree: every ``wclk`` on the branch of the registers that write it,
-every ``rclk`` on the branch of the registers that capture its data, one level
-above their leaves, so that a macro is clocked 40 to 50 ps ahead of the flops that
-feed it. Each macro clock is gated by its port's enable: at the top all 16 bank
-write clocks by one gate and all 16 read clocks by another, in a partition each
-buffer's write clock by its own gate and the four read clocks by one. The kit's
+every ``rclk`` on the branch of the registers that capture its data, so that a
+macro is clocked 40 to 50 ps ahead of the flops that feed it. Each macro clock is
+gated by its port's enable: at the top all 16 bank write clocks by one gate and
+all 16 read clocks by another, in a partition each buffer's write clock by its
+own gate and the four read clocks by one.
+
+The clock structure script builds the gated branches itself and holds the lead
+by design. Each macro clock pin gets a buffer beside it. At the top one buffer
+serves each mirrored pair of banks, whose clock pins face each other across the
+11 um channel, and the gate stands in the middle of its eight buffers, so the
+gated branch is one gate and one buffer deep. The script then tries the tap on
+the register tree one level above the leaves and upwards, each with the
+buffer sizes listed in the flow's settings, and keeps the tap and size whose
+lead, on the placed design with the tree's wires, comes nearest 40 to 50 ps. The kit's
 Liberty charges 1.345 pJ per clock edge, about 3 mW per pin at 1.122 GHz.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable

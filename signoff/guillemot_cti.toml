@@ -3,8 +3,8 @@ design = "designs/guillemot_cti.json"
 
 [files]
 synth = "build/guillemot_cti/synth/guillemot_cti.v"
-def = "build/guillemot_cti/route/guillemot_cti.def"
-gds = "build/guillemot_cti/route/guillemot_cti.gds"
+def = "build/guillemot_cti/final/guillemot_cti.def"
+gds = "build/guillemot_cti/final/guillemot_cti.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +25,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "link_partition"
 lef = "build/link_partition/views/link_partition.lef"
-gds = "build/link_partition/route/link_partition.gds"
+gds = "build/link_partition/final/link_partition.gds"
 lib = { slow = "build/link_partition/views/link_partition_slow.lib", typical = "build/link_partition/views/link_partition_typical.lib", fast = "build/link_partition/views/link_partition_fast.lib" }
 
 # SCAN PORTS

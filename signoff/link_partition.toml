@@ -3,8 +3,8 @@ design = "designs/link_partition.json"
 
 [files]
 synth = "build/link_partition/synth/link_partition.v"
-def = "build/link_partition/route/link_partition.def"
-gds = "build/link_partition/route/link_partition.gds"
+def = "build/link_partition/final/link_partition.def"
+gds = "build/link_partition/final/link_partition.gds"
 
 [[mode]]
 name = "func"

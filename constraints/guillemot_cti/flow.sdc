@@ -22,6 +22,13 @@ set_input_delay 0 -clock clk_core $test_pins
 source $sdc_dir/resets.sdc
 source $sdc_dir/crossings.sdc
 
+# In test mode core_rst_n passes the partitions' reset synchronizers and
+# drives the reset logic of their registers, which takes about 500 ps of the
+# core period inside partition 0. The layout gets 150 ps less than the bound
+# for this port, so that the path keeps that margin when both levels are timed
+# flat; left at the bound, repair stopped 0.6 ps short of it.
+set_max_delay [expr {891 - 150}] -ignore_clock_latency -from [get_ports core_rst_n]
+
 # Both test pins are static in every mode, where sign-off holds them by case
 # analysis, so they are bounded as asynchronous inputs to one core period.
 set_max_delay 891 -ignore_clock_latency -from $test_pins

@@ -70,12 +70,22 @@ export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -max
 export MACRO_CLOCK_LEAD_MIN    = 40
 export MACRO_CLOCK_LEAD_MAX    = 50
 export MACRO_CLOCK_GATE_CELL   = ICGx8DC_ASAP7_75t_R
-# The banks get a tree of their own under each gate, so no buffer cell
-export MACRO_CLOCK_BUFFER_CELL =
-export MACRO_CLOCK_MAX_SKEW    = 20
+# One buffer for each mirrored pair of banks, whose clock pins face each
+# other across the 11 um channel, and the gate in the middle of the eight
+# buffers. The buffer size is the one whose lead comes nearest the window.
+export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_R
+export MACRO_CLOCK_GROUP       = 12
 export HOLD_SLACK_MARGIN       = 10
 
 # ROUTING AND FINISH
 export PRE_GLOBAL_ROUTE_TCL  = $(LAYOUT_DIR)/scripts/top_groute.tcl
+# Slew and load are repaired to 90% of their limits at every stage, the
+# global routes included, because the routed top's worst pin came out 8%
+# over the slew limit that its estimate met. A second repair after setup
+# repair buffered 5,000 nets, and the buffers in the channel between
+# partitions 1 and 2 left it unroutable. What remains is repaired on the
+# extracted parasitics by the ECO stage.
+export SLEW_MARGIN           = 10
+export CAP_MARGIN            = 10
 export PRE_FINAL_REPORT_TCL  = $(LAYOUT_DIR)/scripts/top_layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/scripts/final_corners.tcl

@@ -11,6 +11,7 @@ set lead_min $::env(MACRO_CLOCK_LEAD_MIN)
 set lead_max $::env(MACRO_CLOCK_LEAD_MAX)
 set gate_master [$db findMaster $::env(MACRO_CLOCK_GATE_CELL)]
 set macro_buffer $::env(MACRO_CLOCK_BUFFER_CELL)
+set macro_buffer_first [lindex $macro_buffer 0]
 
 proc register {inst} {
   return [expr {[$inst findITerm CLK] != "NULL" && ![[$inst getMaster] isBlock]
@@ -132,30 +133,82 @@ foreach gate_name $::macro_gates {
     utl::error FLW 981 "No registers found at the macros of $gate_name"
   }
 
-  # The gate is sized up, because the lead is lost in a weak gate. A gate that
-  # clocks a few macros gets a buffer beside each macro clock pin. Where
+  # The gate is sized up, because the lead is lost in a weak gate. Each macro
+  # clock pin gets a buffer beside it, shared by the pins that lie within
+  # MACRO_CLOCK_GROUP um of each other (the facing pins of a mirrored pair).
+  # Where that is set, the gate also moves to the middle of its buffers, so
+  # that the gated branch is one gate and one buffer deep. Where
   # MACRO_CLOCK_BUFFER_CELL is empty, the tree builder puts a tree of its own
-  # under the gate instead, which a dozen macros over a wide array need.
+  # under the gate instead.
   $gate swapMaster $gate_master
   set gated [[$gate findITerm GCLK] getNet]
   set clock_pin [$gate findITerm CLK]
+  set micron [$block getDbUnitsPerMicron]
+  set group_distance [expr {[info exists ::env(MACRO_CLOCK_GROUP)] ? $::env(MACRO_CLOCK_GROUP) * $micron : 0}]
   if {[llength $macro_clocks] > 1 && $macro_buffer eq ""} {
     $clock_pin connect [[[lindex $registers 0] findITerm CLK] getNet]
     clock_tree_synthesis -clk_nets [list [$gated getName]] -sink_clustering_enable \
       -repair_clock_nets -max_skew $::env(MACRO_CLOCK_MAX_SKEW)
   } elseif {[llength $macro_clocks] > 1} {
+    set groups {}
     foreach iterm $macro_clocks {
-      set macro_name [[$iterm getInst] getName]
       lassign [$iterm getAvgXY] found x y
-      set micron [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $macro_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] \
-        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name [string map {\\ "" [ "_" ] "_" . "_"} $macro_name]_clock \
-        -net_name [string map {\\ "" [ "_" ] "_" . "_"} $macro_name]_clock
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] first_x first_y pins
+        if {abs($x - $first_x) + abs($y - $first_y) <= $group_distance} {
+          lset groups $index [list $first_x $first_y [concat $pins [list $iterm]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+
+    set buffer_x 0
+    set buffer_y 0
+    foreach group $groups {
+      set pins [lindex $group 2]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {double($sum_x) / [llength $pins] / $micron}]
+      set y [expr {double($sum_y) / [llength $pins] / $micron}]
+      set buffer_x [expr {$buffer_x + $x}]
+      set buffer_y [expr {$buffer_y + $y}]
+      set name [string map {\\ "" [ "_" ] "_" . "_"} [[[lindex $pins 0] getInst] getName]]_clock
+      set load_pins {}
+      foreach iterm $pins {
+        lappend load_pins [sta::db_to_sta_pin $iterm]
+      }
+      insert_buffer -buffer_cell $macro_buffer_first -load_pins $load_pins \
+        -location [list $x $y] -buffer_name $name -net_name $name
+    }
+    if {$group_distance > 0} {
+      set count [llength $groups]
+      $gate setLocation [expr {round($buffer_x / $count * $micron)}] [expr {round($buffer_y / $count * $micron)}]
+      puts [format "Macro clock: %s at the middle of %d buffers" $gate_name $count]
     }
   }
 
-  # Each level is tried, and the one whose lead comes nearest the window wins
+  # Each level is tried with each buffer size in MACRO_CLOCK_BUFFER_CELL, and
+  # the pair whose lead comes nearest the window wins, the first listed size
+  # where two come equally near.
+  set buffers {}
+  foreach iterm $macro_clocks {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "" && [[$driver getInst] getName] ne $gate_name} {
+      lappend buffers [$driver getInst]
+    }
+  }
+  set buffers [lsort -unique $buffers]
+  set buffer_cells [expr {[llength $buffers] > 0 && [llength $macro_buffer] > 0 ? $macro_buffer : [list ""]}]
   set choices {}
   for {set levels 1} {$levels <= 12} {incr levels} {
     set count [dict create]
@@ -171,24 +224,56 @@ foreach gate_name $::macro_gates {
     set branch [lindex [lsort -integer -decreasing -stride 2 -index 1 $count] 0]
     $clock_pin disconnect
     $clock_pin connect $branch
-    estimate_parasitics -placement
+    set reached 0
+    foreach cell $buffer_cells {
+      if {[llength $buffer_cells] > 1} {
+        foreach buffer $buffers {
+          $buffer swapMaster [$db findMaster $cell]
+        }
+      }
+      estimate_parasitics -placement
 
-    set total 0.0
-    foreach inst $registers {
-      set total [expr {$total + [arrival [$inst findITerm CLK]]}]
+      set total 0.0
+      foreach inst $registers {
+        set total [expr {$total + [arrival [$inst findITerm CLK]]}]
+      }
+      set lead [expr {$total / [llength $registers] - [arrival [lindex $macro_clocks 0]]}]
+      set miss [expr {$lead < $lead_min ? $lead_min - $lead : ($lead > $lead_max ? $lead - $lead_max : 0)}]
+      lappend choices [list $miss $levels $branch $cell $lead]
+      if {$lead >= $lead_min} {
+        set reached 1
+      }
     }
-    set lead [expr {$total / [llength $registers] - [arrival [lindex $macro_clocks 0]]}]
-    set miss [expr {$lead < $lead_min ? $lead_min - $lead : ($lead > $lead_max ? $lead - $lead_max : 0)}]
-    lappend choices [list $miss $levels $branch $lead]
-    if {$lead >= $lead_min} {
+    if {$reached} {
       break
     }
   }
-  lassign [lindex [lsort -real -index 0 $choices] 0] miss levels branch lead
+  lassign [lindex [lsort -real -index 0 $choices] 0] miss levels branch cell lead
   $clock_pin disconnect
   $clock_pin connect $branch
+  if {[llength $buffer_cells] > 1} {
+    foreach buffer $buffers {
+      $buffer swapMaster [$db findMaster $cell]
+    }
+  }
   puts [format "Macro clock: %s on %s, %d levels above %d registers, macros %.1f ps ahead" \
     $gate_name [$branch getName] $levels [llength $registers] $lead]
+  if {[llength $buffer_cells] > 1} {
+    puts "Macro clock: [llength $buffers] buffers of $gate_name are $cell"
+  }
+
+  # A gated branch across the bank array is marked as a clock net and kept
+  # from the later repairs, which otherwise buffer it as data: they put three
+  # levels of buffers under one gate and spread its banks over 150 ps.
+  if {$group_distance > 0} {
+    foreach net [concat [list $gated] [lmap iterm $macro_clocks {$iterm getNet}]] {
+      $net setSigType CLOCK
+      $net setDoNotTouch 1
+    }
+    foreach inst [concat [list $gate] $buffers] {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 
 # CONSTRAINTS WITH THE TREE

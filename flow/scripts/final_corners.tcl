@@ -15,6 +15,10 @@ foreach corner $::env(CORNERS) {
   report_checks -path_delay max -corner $corner -group_path_count 3 -digits 1
   report_checks -path_delay min -corner $corner -group_path_count 3 -digits 1
 }
+foreach corner $::env(CORNERS) {
+  puts "LIMITS $corner"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
+}
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 sta::redirect_file_end
