@@ -20,6 +20,7 @@ include flow/eco.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/targets.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 SIGNOFF ?= signoff
@@ -65,8 +66,8 @@ ci-test:
 	  PARTITION_VIEW_STAGE=place
 
 # Every level from a clean checkout to GDS and through the top's ECO stage,
-# the own checks on the final levels, then the whole sign-off of each level,
-# one after the other. Every
+# the own checks on the final levels, the whole sign-off of each level, one
+# after the other, and last the hand-off views. Every
 # step runs before the target fails, so one run shows every miss.
 # SIGNOFF_FLAGS passes options to both runs, such as --record after a change
 # that moves the recorded figures.
@@ -96,6 +97,7 @@ signoff: final-top final-partition
 	$(MAKE) check-routed || status=1; \
 	$(SIGNOFF) run signoff/link_partition.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/guillemot_cti.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 help:

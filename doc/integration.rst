@@ -1,92 +1,525 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``guillemot_cti`` beside the
-cluster finder and the control processor tile. They collect what the
-surroundings must provide and what they can rely on. The interface note gives
-the ports and registers in full.
+``guillemot_cti`` is placed on the chip as one hard block, an L around the
+control processor tile, with the cluster finder on its ring read port and the
+four PHY quads on its west edge. Inside it the four copies of
+``link_partition`` stand along the west edge, and the sixteen ring banks fill
+the south-east quarter. These notes give what the chip needs to place, supply
+and time the block. The interface note gives every port and register, and the
+specification derives the sizes and margins quoted here.
 
-Placement and outline
----------------------
+Each figure names the run that gave it. ``runs/runs.csv`` gives each run's
+commit. The sign-off figures are those of run ``release_signoff`` (both
+levels rebuilt from a clean checkout) and run ``top_signoff_open`` (the top's
+whole sign-off on the same layout). The clock insertion, hold and hand-off
+figures come from run ``handoff_views``, which built the hand-off from the
+final databases of run ``release_signoff``. The release run that follows
+the final stage will renew them. An estimate is marked as one.
 
-The block is an L around the control processor tile, which sits in its
-north-east quarter. The PHY quads face the west edge, partition 0 at the south.
-The ring read port leaves on the east edge, the AHB-Lite port on the notch
-edges, ``crossing_zero`` and the scan ports on the south edge, and
-``clk_core`` with the resets at the notch's inner corner. The block routes on
-M1 to M7; M8 and M9 carry its power mesh. The outline joins the locked limits
-at RTL freeze, from the routed databases.
+Hand-off files
+--------------
 
-Clocks
-------
+``make handoff`` writes every view of both levels into
+``build/handoff/link_partition/`` and ``build/handoff/guillemot_cti/``, from
+the final results of each level (``PARTITION_FINAL_DIR`` and
+``TOP_FINAL_DIR``, by default ``build/LEVEL/final/``). It then reads every
+view back and fails if one is missing, empty or unreadable. The views are
+generated and not committed, and each folder's ``files.txt`` lists them with
+their sizes. In the list below ``LEVEL`` stands for either level.
 
-- ``clk_core`` (0.891 ns) must reach the block's port with the cluster finder's
-  own clock balanced to it: the block's insertion from its port is at most
-  595 ps, measured flat.
-- ``rx_clk_N`` comes from PHY quad N with its data. The block captures
-  ``rx_data_N`` on the falling edge of ``rx_clk_N``, so the PHY's window (valid
-  1.0 ns after the rising edge at the port, held 0.15 ns after the next) is met
-  whatever the rx tree's insertion (at most 350 ps).
-- ``hclk`` (4.0 ns) is the fabric clock of the AHB master.
-- In scan shift every clock port carries the 200 MHz test clock.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Use at the chip
+   * - ``LEVEL.gds``
+     - final layout; the top's holds the partition and every standard cell
+     - merge into the chip's GDS (top only); the partition's serves a
+       hierarchical check
+   * - ``LEVEL.v``
+     - final netlist with scan chains, clock trees and hold buffers
+     - timing, simulation and equivalence at the chip
+   * - ``LEVEL_pg.v``
+     - the same netlist with VDD and VSS pins and the fill, tap and decap
+       cells
+     - LVS at the chip
+   * - ``LEVEL.lef``
+     - abstract with signal pins, supply pins and obstructions by layer
+     - placement and routing of the chip
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF
+     - timing of the chip with the block as one cell
+   * - ``LEVEL.spef``
+     - extracted parasitics of the final layout
+     - timing of the chip with the netlist, flat or by level
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the sign-off constraints of each mode, flattened by the timer against
+       the final netlist
+     - timing of the block in the chip's own session, with no other file
+   * - ``sdc/``
+     - the level's constraint sources as sign-off read them; ``func.sdc``
+       and ``shift.sdc`` are the modes
+     - review of the budgets and their reasons
+   * - ``LEVEL_hold.rpt``
+     - hold slack by mode and corner, and the hold-buffer count and area by
+       path class
+     - hold review
+   * - ``guillemot_cti_clock_insertion.rpt``
+     - insertion from each clock port at SS and FF, flat across both levels
+     - clock balancing of the chip
+   * - ``check.log``
+     - the read-back of every view
+     - evidence that the views read
+
+The SDC sources under ``sdc/`` source the sign-off's helper
+``/opt/signoff/sdc.tcl``, which refers each port budget to the register
+whose clock arrives nearest the mean (``at_mean_arrival``). The flattened
+files name that register instead, so they need neither the helper nor the
+folder.
+
+The ring banks and deskew buffers (``fakeregfile_128x64`` and
+``fakeregfile_64x64``) have no layout in the kit. Their cells are empty in
+both GDS files, and sign-off's LVS takes them as their LEF pins.
+
+Outline and notch
+-----------------
+
+The die is a rectangle with the control processor tile's quarter cut out of
+its north-east corner. The top's DEF holds that quarter as its one placement
+blockage, with routing blockages on M1 to M7 over it. The figures below are
+those of the final DEF of run ``release_signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die (LEF ``SIZE``)
+     - 151.632 x 523.8 um, 79,424.8 um2
+   * - Tile's quarter (the notch)
+     - (75.816, 261.9) to (151.632, 523.8) um, 75.816 x 261.9 um
+   * - Block area, die less notch
+     - 59,568.6 um2
+   * - Partition
+     - 60.588 x 119.88 um, four copies 5.184 um from the west edge
+   * - Signal routing
+     - M1 to M7, nothing on M8 and M9
+   * - Supply grid and pins
+     - M8 straps and M9 supply pins over the whole die, the notch included
+
+The top's LEF describes the L in the usual way. Its OBS section gives the
+outline on the OVERLAP layer and blocks M1 to M7 and the threshold implant
+layers over the die less the notch, as two rectangles a layer. On M8 it
+lists the 125 real supply straps, which cross the notch, and on M9 only the
+supply pins stand. The notch is therefore free for the tile on every layer it
+uses, and only the block's M8 and M9 grid passes over it. The kit's technology LEF
+has the OVERLAP layer commented out, so a reader with that LEF warns about
+OVERLAP and drops it. OVERLAP is written last in the OBS section, so every
+other obstruction is still read. The chip's technology LEF must define
+OVERLAP for the outline itself to be read.
+
+The partition's LEF is a plain rectangle with M1 to M5 blocked and its
+supply pins on M5 (0.12 um straps every 2.16 um).
+
+Pins
+----
+
+Every signal pin of the top is 0.024 um wide on M4 (west, east and notch-west
+edges) or M5 (south and notch-south edges). The PHY pins of quad N lie beside
+partition N, and the notch pins face the tile. The spans are read from the
+top's LEF of run ``handoff_views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge, layer
+     - Span (um)
+   * - PHY quad 0
+     - ``rx_data_0[263:0]``, ``rx_clk_0``, ``rx_rst_n_0``
+     - west, M4
+     - y 24.96 to 113.95
+   * - PHY quad 1
+     - ``rx_data_1[263:0]``, ``rx_clk_1``, ``rx_rst_n_1``
+     - west, M4
+     - y 156.77 to 245.76
+   * - PHY quad 2
+     - ``rx_data_2[263:0]``, ``rx_clk_2``, ``rx_rst_n_2``
+     - west, M4
+     - y 288.48 to 377.47
+   * - PHY quad 3
+     - ``rx_data_3[263:0]``, ``rx_clk_3``, ``rx_rst_n_3``
+     - west, M4
+     - y 420.29 to 509.28
+   * - Ring read port
+     - ``ring_data[511:0]``, ``ring_step[5:0]``, ``ring_ready``,
+       ``ring_valid``, ``ring_last``, ``ring_half``, ``ring_crossing[11:0]``
+     - east, M4
+     - y 49.82 to 191.90
+   * - Core clock and resets
+     - ``clk_core``, ``core_rst_n``, ``hresetn``
+     - notch south edge (y 261.9), M5
+     - x 76.99 to 77.38
+   * - AHB-Lite slave
+     - ``haddr[15:0]``, ``hclk``, ``hrdata[27:0]``
+     - notch south edge, M5
+     - x 77.57 to 86.02
+   * - AHB-Lite slave
+     - ``hrdata[31:28]``, ``hready``, ``hreadyout``, ``hresp``, ``hsel``,
+       ``hsize[2:0]``, ``htrans[1:0]``, ``hwdata[31:0]``, ``hwrite``,
+       ``irq``
+     - notch west edge (x 75.816), M4
+     - y 263.09 to 271.92
+   * - Crossing strobe
+     - ``crossing_zero``
+     - south, M5
+     - x 80.64
+   * - Test
+     - ``scan_in[59:0]``, ``scan_out[59:0]``, ``scan_en``, ``test_mode``
+     - south, M5
+     - x 61.63 to 150.34
+
+Clocks and insertion
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - Period
+     - Source
+   * - ``clk_core``
+     - 0.891 ns
+     - the chip's clock, balanced with the cluster finder
+   * - ``rx_clk_0`` to ``rx_clk_3``
+     - 2.495 ns
+     - PHY quad N, with its data, phase unknown
+   * - ``hclk``
+     - 4.0 ns
+     - AHB fabric
+   * - every clock port in shift mode
+     - 5.0 ns
+     - tester
+
+The insertion below is measured from each clock port to the active edge of
+every register clock pin, flat across the top and the four partitions with
+the final parasitics of both levels and the constraints' on-chip derates
+(``scripts/handoff_clock_insertion.tcl``, run ``handoff_views``). The least
+figure is the early arrival and the others the late one. Bank clock pins
+are left out, because they are clocked 40 to 50 ps ahead of their registers
+on purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Registers
+     - SS least, mean, most (ps)
+     - FF least, mean, most (ps)
+   * - ``clk_core``, all levels
+     - 10,916
+     - 225.1, 287.7, 319.0
+     - 136.7, 179.7, 213.2
+   * - ``clk_core``, top's own registers
+     - 6,732
+     - 226.7, 284.6, 306.7
+     - 136.7, 178.5, 198.5
+   * - ``clk_core``, partition registers
+     - 4,184
+     - 225.1, 292.6, 319.0
+     - 139.6, 181.6, 213.2
+   * - ``rx_clk_0`` to ``rx_clk_3``
+     - 2,847 each
+     - 175.4 to 176.1, 221.2 to 222.0, 265.1 to 265.9
+     - 92.9 to 93.3, 117.6 to 118.0, 133.3 to 133.8
+   * - ``hclk``
+     - 92
+     - 52.3, 63.0, 64.1
+     - 34.4, 42.0, 43.5
+
+The block's ``clk_core`` insertion must stay at most 595 ps, so that the chip
+can balance the cluster finder's clock to it, and it is 319.0 ps at SS. The
+ring port budgets count from the mean clock arrival at the top's own
+registers, and the constraints refer them to the register
+``u_step_writer.bank_waddr[1]``. The cluster finder's ring registers should
+therefore be clocked about 284.6 ps (SS) and 178.5 ps (FF) after the
+``clk_core`` edge at the block's port. The timing models carry this insertion in
+their arcs (``ring_valid`` leaves about 420 ps after the ``clk_core`` edge in
+the SS model), so the chip's tree should treat the block's ``clk_core`` pin as a sink
+with that insertion rather than as a plain leaf.
+
+The rx trees need no balancing. Each partition captures ``rx_data`` on the
+falling edge of its ``rx_clk``, so the PHY's window is met whatever the rx
+insertion up to its limit of 350 ps. ``hclk`` reaches only the AHB slave.
+
+Port budgets
+------------
+
+The budgets are input and output delays of the top's SDC, in ps, against
+the clock named. A ``clk_core`` or ``hclk`` budget counts from the mean clock
+arrival at the block's registers, an ``rx_clk_N`` budget from the clock at the block's port.
+Shift mode keeps every functional budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max, min
+     - Output max, min
+     - Reason
+   * - ``rx_data_N``
+     - ``rx_clk_N``
+     - 1000, 150
+     -
+     - the PHY's data is valid 1.0 ns after the rising edge at its pins and
+       held 0.15 ns after the next
+   * - ``ring_*`` outputs
+     - ``clk_core``
+     -
+     - 400, -30
+     - the cluster finder keeps 0.4 ns of the cycle for its own side and
+       holds its inputs for 30 ps
+   * - ``ring_ready``
+     - ``clk_core``
+     - 491, 30
+     -
+     - the cluster finder drives it at most 0.491 ns (891 less 400 ps) and at
+       least 0.03 ns after the edge
+   * - AHB inputs
+     - ``hclk``
+     - 2200, 0
+     -
+     - the fabric's share of the 4.0 ns cycle, as the specification gives it
+       for the AHB-Lite port
+   * - AHB outputs and ``irq``
+     - ``hclk``
+     -
+     - 2000, 0
+     - as for the inputs
+   * - ``crossing_zero``
+     - ``clk_core``
+     - 360, 50
+     -
+     - the chip drives the strobe on ``clk_core``, with the delays that the
+       specification gives for it
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 300, 0
+     - 300, -40
+     - the tester's share of the 5.0 ns test clock
+
+Reset ports are bounded to one core period (891 ps) from the port with hold
+not checked, because each is released through a synchronizer. ``scan_en``
+and ``test_mode`` are static and held by case analysis in each mode.
+
+The partition's own budgets (320 ps into its ``clk_core`` inputs and 250 ps
+out of its outputs, of the 891 ps cycle, derived in its ``top_ports.sdc``)
+lie inside the block and matter only to a hierarchical check.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own domain, so a reset ends for the logic at the second
-rising edge of its clock after the port rises. An AHB master held in the same
-fabric reset and released through the same kind of synchronizer starts its
-first transfer no earlier than that. The clocks must run for at least two
-cycles after a reset port rises.
+Each of the six resets (``core_rst_n``, ``hresetn``, ``rx_rst_n_0`` to
+``rx_rst_n_3``) is active low, asserted asynchronously and released through a
+two-stage synchronizer of its own domain. The logic behind each synchronizer
+is reset synchronously, so its clock must run while the reset is held. A
+reset ends for the logic at the second rising edge of its clock after the
+port rises, so each clock must also run for at least two cycles after its
+reset rises.
 
-Ring read port
---------------
+No order is required between the resets. The block behaves as follows
+whatever the order:
 
-The cluster finder drives ``ring_ready`` at most 0.491 ns after the ``clk_core``
-edge (at least 0.03 ns), and samples the ``ring_*`` outputs with 0.4 ns of setup
-and 30 ps of hold. ``ring_ready`` may be held low for any time; the block then
-skips whole events and ``ring_crossing`` shows the gap. SKIP_COUNT counts
-them.
-
-Software
---------
-
-- After reset the block aligns by itself (CONTROL.ENABLE resets to 1). Write
-  ORBIT_LENGTH before the first orbit marker if the orbit is not 3,564
+- While ``core_rst_n`` is low, BRIDGE_STATUS.CORE_IN_RESET is set within
+  three ``hclk`` cycles and every core register access ends with ERROR. The
+  bit falls four ``hclk`` cycles after release.
+- After ``core_rst_n`` rises, the block aligns by itself at the next orbit
+  marker once every link has locked (CONTROL.ENABLE resets to 1). ORBIT_LENGTH
+  must be written before the first marker if the orbit is not 3,564
   crossings.
-- IRQ_STATUS bits are cleared by writing ones. ``irq`` is a level.
-- Link registers are copies refreshed about every 16 core cycles; STALE marks a
-  copy that could not be refreshed, for example while the quad is in reset.
+- An rx reset of an aligned quad drops the event in progress and realigns all
+  16 links.
+- An AHB master held in the same fabric reset as ``hresetn`` and released
+  through the same kind of synchronizer starts its first transfer no earlier
+  than the block's slave is ready.
 
-Test
-----
+In test mode the synchronizers are bypassed and the reset ports reach the
+flops directly, so the tester must hold them steady while it shifts. The
+path from ``core_rst_n`` through the bypass into partition 0 meets its
+891 ps bound by only 0.6 ps at SS in shift mode (run ``release_signoff``,
+``make check-flat-timing``).
 
-``scan_in`` and ``scan_out`` carry 60 chains: ten for each partition and
-twenty of the top's own. Each chain lies in one clock tree and holds at most
-500 flops. ``test_mode`` bypasses the reset synchronizers and ``scan_en``
-enables every clock gate.
+Test mode and scan
+------------------
+
+``test_mode`` high bypasses the reset synchronizers and makes every clock
+gate follow ``scan_en``. ``scan_en`` high shifts the chains, one bit per test
+clock, from ``scan_in`` to ``scan_out``. Both pins are static and are set
+before the test clock starts. In shift mode the tester drives one 5.0 ns
+(200 MHz) clock into all six clock ports. Each port keeps its own tree, so
+the chains of different ports are skewed by their trees and never meet.
+
+Each chain lies in one clock tree and holds at most 500 flops. Within a
+chain the falling-edge flops (SDFL, the link capture registers) come first,
+so the change of edge acts as the chain's own lockup. No lockup latch is
+inserted and no chain crosses a level: every ``scan_in`` and ``scan_out``
+bit is one chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Level
+     - Clock
+     - Chains
+     - Flops
+     - Longest
+   * - 10p to 10p+2
+     - partition p
+     - ``clk_core``
+     - 3
+     - 1,042
+     - 348
+   * - 10p+3 to 10p+9
+     - partition p
+     - ``rx_clk_p``
+     - 7
+     - 2,843
+     - 407
+   * - 40 to 58
+     - top
+     - ``clk_core``
+     - 19
+     - 6,730
+     - 355
+   * - 59
+     - top
+     - ``hclk``
+     - 1
+     - 88
+     - 88
+
+The chain lengths are those of the layout's stitching (Floorplan, section
+"Scan chains"). The scan shift check of run ``release_signoff`` shifted all
+22,358 flops of the 60 chains through the final netlists, the longest chain
+holding 407. The reset synchronizer flops (six at the top, eight in each
+partition) are not scanned.
+
+Supply and bump array
+---------------------
+
+The top's supply pins are its M9 straps, 2 um wide and running from y 1.071
+to 522.729 um over the whole die, the notch included (final DEF of run
+``release_signoff``). VDD straps are centred at x 5.28, 39.84, 74.40, 108.96
+and 143.52 um and VSS straps at 22.56, 57.12, 91.68 and 126.24 um, so the
+rails alternate 17.28 um apart with VDD at both edges. M8 straps 2 um wide cross them every 4.32 um. The partitions are fed
+through the top's grid and need nothing from the chip.
+
+The grid must be fed from a bump array over the block, as sign-off assumed.
+The array is staggered. Each strap carries a column of bumps of its rail,
+34.56 um apart, the VSS rows lie half a pitch above the VDD rows, and
+neighbouring bumps stand 24.4 um apart on the diagonal, each with a 16 um
+pad over its strap. That gives 75 VDD and 56 VSS bumps. 14 of each are
+centred over the tile's quarter, on the straps that cross it, and the pads
+of the VDD column at x 74.40 um reach 6.6 um into it. The chip must provide
+these bumps or feed those straps otherwise. ``scripts/bump_sources.py``
+writes the array's feed points from the final DEF into
+``signoff/guillemot_cti.bumps.toml`` (three points on each strap under each
+pad, 225 for VDD and 168 for VSS), and fails where the straps do not
+alternate at 17.28 um.
+
+Of the 3% static drop per rail, the partitions take 0.7% and the top 2.3%.
+Sign-off measured 0.21% in the partition and 1.77% (11.1 mV) in the top,
+1.98% in all (run ``release_signoff``). The drop is static, with ideal supplies at
+the feed points.
 
 Power
 -----
 
-The partitions take 0.7% and the top 2.3% of the 3% static drop per rail. The
-top's mesh must be fed from a bump array over the block. The top's supply
-pins are its M9 straps, 2 um wide, in bundles of two straps a rail 1 um
-apart; the bundles alternate VDD and VSS 17.28 um apart, with VDD at both
-edges. The array assumed for sign-off is staggered: each bundle carries a
-column of bumps of its rail 34.56 um apart, and the VSS rows lie half a pitch
-above the VDD rows, so that neighbouring bumps stand 24.4 um apart on the
-diagonal, each with a 16 um pad over its bundle. The sign-off configuration
-holds them as feed points, generated from the routed top by
-``scripts/bump_sources.py`` (``make bumps``), which fails where the bundles
-do not alternate at that pitch. Macro power is 2.0 mW per bank and 1.0 mW per
-deskew buffer, plus the Liberty's clock-pin power, which the macro clock gates
-keep low.
+.. list-table::
+   :header-rows: 1
 
-Hand-off
---------
+   * - Level
+     - Power
+     - Of which macros
+     - Run
+   * - ``link_partition``
+     - 16.99 mW
+     - 11.74 mW (4 deskew buffers)
+     - ``partition_signoff_pass``, ``release_signoff``
+   * - ``guillemot_cti``, partitions included
+     - 146.3 mW at SS
+     - 130.7 mW (16 banks 62.6 mW, 4 partitions 68.0 mW)
+     - ``release_signoff``
 
-``make signoff`` rebuilds both levels from a clean checkout and runs the whole
-sign-off. The hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and
-SDC) come from that build; their targets are added with the routed flow.
+The top's figure counts each partition at the 16.99 mW of its own run. The
+32 macros draw 109.6 mW of the 146.3 mW (75%), and that share is an estimate.
+The macro Liberty is typical only, and its power is what sign-off adds per
+macro (2.0 mW a bank, 1.0 mW a deskew buffer) plus the Liberty's clock-pin
+energy (1.345 pJ an edge, kept low by the macro clock gates). The activity
+comes from a simulation without cell delays, so glitch power is left out and
+the whole figure is an estimate too. The IR drop rests on the same power.
+
+Hold
+----
+
+Hold was timed at each corner and mode from the final database and the
+extracted parasitics, with propagated clocks and the hand-off copy of each
+mode's constraints (``make handoff``, run ``handoff_views``). The worst
+slack is the same in both modes, because the worst paths are scan and port
+paths, which both modes time alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``link_partition``
+     - +26.2
+     - +16.5
+     - +8.9
+   * - ``guillemot_cti``, partitions by their models
+     - +32.1
+     - +18.3
+     - +9.8
+
+The top's models of the banks are typical at every corner, so their paths
+carry twice the standard derate. The hold buffers below are counted by
+``make check-hold-buffers`` on the final DEFs (run ``handoff_views``, the
+same as in run ``release_signoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Area
+     - Crossing, macro, scan, other paths
+     - Limit
+   * - ``link_partition``
+     - 1,113
+     - 87.73 um2, 2.86% of cells
+     - 1.64%, 0.44%, 0.76%, 0.02%
+     - 8%
+   * - ``guillemot_cti``
+     - 5,428
+     - 453.10 um2, 6.27% of cells
+     - 1.40%, 2.60%, 2.28%, 0.00%
+     - 10%
+
+Ring read port and software
+---------------------------
+
+- A beat moves when ``ring_valid`` and ``ring_ready`` are both high.
+  ``ring_ready`` may be held low for any time. The block then skips whole
+  events, ``ring_crossing`` shows the gap and SKIP_COUNT counts it.
+- IRQ_STATUS bits are cleared by writing ones, and ``irq`` is a level.
+- Link registers are copies refreshed about every 16 core cycles. STALE marks
+  a copy that could not be refreshed, for example while its quad is in
+  reset.

@@ -72,4 +72,5 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,release_signoff,2ed07e8,both,signoff,0.0551,,0.0099,27,0,52281,6909,make signoff SIGNOFF_FLAGS="--record -j 6" in a clean clone: both levels to GDS in 10 min; every own check passes (top hold buffers 6.27%; clk_core insertion 319.0 ps skew across levels 60.6 ps; flat shift SS +0.6 ps on the reset bypass); partition SIGNOFF PASS (27 passed); top SIGNOFF FAIL with 28 passed and electrical failed (slew 0.3459 ns against 0.32 ns at rebuffer17197/A; now in signoff/pending); top IR 1.77%; power 146.3 mW; 78 min in all; runs/signoff.csv recorded
 2026-12-21,ci_clean_clone_final,3b505db,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: every step passes; 13 min 50 s; exit 0
 2026-12-21,top_signoff_open,38624a6,guillemot_cti,signoff,0.0551,,0.0099,,0,52281,6909,whole top sign-off with signoff/pending in place on the layout of release_signoff (make route-top in the main build folder gave the same DEF): SIGNOFF OPEN with 29 passed and electrical open (the one slew pin); record passes against runs/signoff.csv; levels passes
+2026-12-21,handoff_views,uncommitted,both,handoff,,,0.0089,,,,,make handoff on the final results of release_signoff copied to a scratch folder (final folders given on the command line; no final stage ran) in about 3 min; read-back passes at both levels; partition models and LEF equal to those of views-partition; worst hold partition +26.2 +16.5 +8.9 ps and top +32.1 +18.3 +9.8 ps at SS TT FF in func and shift; hold buffers 2.86% and 6.27%; flat clk_core insertion 319.0 ps (SS) and 213.2 ps (FF); handoff-check-damaged fails on all 5 cut views; top LEF with OVERLAP first kept no obstruction in OpenROAD and now writes it last
 2026-12-21,partition_mutants,uncommitted,link_partition,mutants,,,,,,,,signoff --only mutants with the partition testbench as an extra bench: 28 of 30 over all modules and 18 of 20 in control logic (26 and 18 before); the top-level bench alone 86.7% and 90%; 256 s
