@@ -74,3 +74,8 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,top_signoff_open,38624a6,guillemot_cti,signoff,0.0551,,0.0099,,0,52281,6909,whole top sign-off with signoff/pending in place on the layout of release_signoff (make route-top in the main build folder gave the same DEF): SIGNOFF OPEN with 29 passed and electrical open (the one slew pin); record passes against runs/signoff.csv; levels passes
 2026-12-21,handoff_views,uncommitted,both,handoff,,,0.0089,,,,,make handoff on the final results of release_signoff copied to a scratch folder (final folders given on the command line; no final stage ran) in about 3 min; read-back passes at both levels; partition models and LEF equal to those of views-partition; worst hold partition +26.2 +16.5 +8.9 ps and top +32.1 +18.3 +9.8 ps at SS TT FF in func and shift; hold buffers 2.86% and 6.27%; flat clk_core insertion 319.0 ps (SS) and 213.2 ps (FF); handoff-check-damaged fails on all 5 cut views; top LEF with OVERLAP first kept no obstruction in OpenROAD and now writes it last
 2026-12-21,partition_mutants,uncommitted,link_partition,mutants,,,,,,,,signoff --only mutants with the partition testbench as an extra bench: 28 of 30 over all modules and 18 of 20 in control logic (26 and 18 before); the top-level bench alone 86.7% and 90%; 256 s
+2026-12-21,top_groute_limits_margin,uncommitted,guillemot_cti,global_route,,,,,,,,trial: a second slew and load repair with a 10% margin after setup repair on the global routes buffered 2618 nets; GRT-1285 (1640 nets across an edge of 1446 tracks between partitions 1 and 2) and GRT-0232; failed
+2026-12-21,top_groute_limits,uncommitted,guillemot_cti,global_route,,,,,,,,trial: the same pass without margin buffered 5007 nets and failed the same way; pass dropped and the 10% margin kept on the stock repairs
+2026-12-21,top_eco_repair_design,uncommitted,guillemot_cti,eco,0.0254,,0.0076,,10269,,,trial ECO with the stock slew repair at a 5% margin on a routed top with no pin over its limit: 715 buffers in 485 nets and 2456 nets rerouted; detailed route stopped with 10269 violations and extraction refused the layout (RCX-0577); the stage now changes drivers only
+2026-12-21,top_bank_branch_unkept,uncommitted,guillemot_cti,route,0.0308,,0.0087,0,0,,,trial: bank gate branches built by the clock structure script but not kept from later repairs; the global-route repair put load buffers under the gates and the read clocks spread from 300 to 452 ps; hold buffers 4.86% (macro 0.84%); flat clk_core insertion 448.8 ps
+2026-12-21,top_closure,59b98fc,guillemot_cti,eco,0.0325,,0.0055,0,0,48604,6957,routed top of the committed flow and its ECO stage (nothing to mend; worst slew 275.9 ps of 320 in the flow's extraction); own checks pass: hold buffers 4.77% (crossing 1.89 macro 0.30 scan 2.57); bank lead 59.7 and 52.4 ps routed at SS; flat func SS +27.9 FF hold +5.5 shift SS +90.7 ps; clk_core insertion 414.4 ps skew across levels 44.6 ps
