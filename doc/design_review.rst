@@ -37,8 +37,8 @@ First review
    * - R4
      - 1,280 bank inputs each need 50 ps of hold against 41 to 47 ps of clock-to-output at FF; buffering them takes 187 to 467 um2 against the top's budget of about 390 um2.
      - medium
-     - Macro clock pins hung one level above the leaves of the registers that feed them, so that the macros are clocked 40 to 50 ps early.
-     - Own check ``make check-hold-buffers`` on the routed top. After the first tree and hold repair (runs ``top_route`` and ``routed_checks``): 3,053 hold buffers, 241.6 um2, 3.43% of the top's cell area against 10%; the bank inputs take 1.20% (about 84.5 um2, 35% of the hold-buffer area), with the banks clocked 38.3 and 37.8 ps ahead of their registers. On the last grid (run ``release_signoff``) the bank gates lead by only 23.3 and 18.4 ps: 5,428 buffers, 453.1 um2, 6.27%, of which the bank inputs take 2.60% (187.5 um2, 41%).
+     - Macro clock pins hung on the register tree so that the macros are clocked 40 to 50 ps early. At the top the clock structure script builds each bank gate's branch itself (one buffer per mirrored bank pair, the gate in their middle) and chooses the tap and buffer size for the lead, because the tree builder's own branch under the gate was too slow for any tap to give it.
+     - Own check ``make check-hold-buffers`` on the routed top. After the first tree and hold repair (runs ``top_route`` and ``routed_checks``): 3,053 hold buffers, 241.6 um2, 3.43% of the top's cell area against 10%; the bank inputs take 1.20% (about 84.5 um2, 35% of the hold-buffer area), with the banks clocked 38.3 and 37.8 ps ahead of their registers. On the last grid (run ``release_signoff``) the bank gates lead by only 23.3 and 18.4 ps: 5,428 buffers, 453.1 um2, 6.27%, of which the bank inputs take 2.60% (187.5 um2, 41%). With the built branches (run ``top_closure``, record ``runs/top_closure.rst``) the banks lead by 49.1 and 47.2 ps on the placed design and 59.7 and 52.4 ps routed at SS: 4,042 buffers, 331.6 um2, 4.77%, of which the bank inputs take 0.30% (20.9 um2, 6%).
    * - R5
      - 4 x 120 um of partitions and three 10 um channels fill the west edge, with no rows for port buffers, and a 150 um L leaves a 15 um tile channel.
      - low

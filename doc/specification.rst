@@ -414,9 +414,9 @@ because the two add and the top carries the banks and the long path from the
 bumps. Macro power is 2.0 mW per bank and 1.0 mW per deskew buffer. Partitions
 have a mesh on M1 to M5 with M5 supply pins. The top adds M6 and M7 and a mesh to
 M9 fed at a bump array. Sign-off reads M8 and M9 at 0.4 ohm a square and the
-rules allow straps of 2 um at most, so the top's M9 carries each rail in
-bundles of two straps, the bundles alternating rails 17.28 um apart under a
-staggered bump array (34.56 um a rail), and M8 crosses them every 4.32 um.
+rules allow straps of 2 um at most, so the top's M9 carries the rails in
+2 um straps alternating 17.28 um apart under a staggered bump array (34.56 um
+a rail), and M8 crosses them every 4.32 um.
 The banks draw about 6 mA each from M4 bars 0.096 um wide, so each bank has a
 grid of its own up to M7. SLVT is held under 32% of cells at each level.
 
@@ -469,11 +469,16 @@ closed.
 - A link that misses the orbit marker by its arming delay waits a whole orbit,
   while the other links overflow and the controller realigns again.
 - In shift mode the reset bypass carries ``core_rst_n`` from the top's port
-  through about 370 ps of buffers into partition 0 and on to its read masks,
-  where the flat check meets the 891 ps bound by only 0.6 ps at SS (run
-  ``release_signoff``, ``make check-flat-timing``). The bound is the
-  project's own for the resets; sign-off times the partitions by their views
-  and does not see this path.
+  into partition 0 and on to its read masks, a path that sign-off does not see
+  because it times the partitions by their views. Left at the 891 ps bound,
+  the layout met it flat by only 0.6 ps (run ``release_signoff``). The layout
+  now bounds that port 150 ps tighter, and the flat check meets the bound by
+  90.7 ps at SS (run ``top_closure``); the margin rests on the layout's own
+  constraint, not on sign-off.
+- Flat hold at FF is +5.5 ps over the 8 ps uncertainty on a clk_core path of
+  the top (run ``top_closure``), under the 10 ps that the repairs aim at,
+  because detailed routing took back part of the repaired margin. The ECO
+  stage repairs hold only where it misses.
 - Sign-off feeds each partition's power into the middle of its M5 supply
   pins, which is harsher on the top's grid than the partition's real current,
   spread along those pins. The top's grid over the partitions is sized for

@@ -124,3 +124,13 @@ gcell edges one track over, as before, and the detailed router cleared
 them. The slow-corner ``clk_core`` slack of the flow's final report moved
 between +25.2 and +61.0 ps over the trials (+34.1 ps on the last grid), and
 its fast-corner hold stayed at +9.8 ps or more.
+
+Correction
+----------
+
+The routed DEF of run ``top_closure`` holds nine single 2 um M9 straps, 17.28
+um apart. The power grid script asks for a second strap 1 um beside each, and
+the grid generator draws none of them without a message, so the runs from
+``top_ir_bundles`` on were measured on single straps, not on bundles. The
+figures above stand as measured; only the description of the M9 straps was
+wrong. The bump array generator takes a lone strap as a bundle of one.

@@ -161,8 +161,8 @@ own from M5 to M7, joined to the bank's M4 bars.
      -
      -
    * - M9
-     - two straps of 2.0, 1.0 apart
-     - 34.56 (bundles of the rails alternate every 17.28)
+     - 2.0
+     - 34.56 (the rails alternate every 17.28)
      -
      -
 
