@@ -13,10 +13,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 17.28 -offset 4.32
 # M8 and M9 carry the bump current across the block. Sign-off reads them
-# at 0.4 ohm a square, and the rules allow straps of 2 um at most, so each
-# rail's M9 strap is a bundle of two straps 1 um apart under its bumps. The
-# bundles alternate rails 17.28 um apart, so that a staggered bump array
-# lands each bump on a bundle of its own rail, with VDD at both edges. M8
+# at 0.4 ohm a square, and the rules allow straps of 2 um at most. The M9
+# straps alternate rails 17.28 um apart, so that a staggered bump array
+# lands each bump on a strap of its own rail, with VDD at both edges. M8
 # crosses them every 4.32 um, alternating rails, so that M7 carries current
 # no further than 4.32 um to M8. The first grid (straps of 1.6 um on M8 and
 # M9 in pairs 2.6 um apart, 34.56 um between pairs) dropped 63.2 mV on VDD
@@ -25,8 +24,6 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 17.28 -off
 # top_ir_single_straps).
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 15.28 -pitch 34.56 -offset 4.2 \
-  -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 15.28 -pitch 34.56 -offset 7.2 \
   -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
