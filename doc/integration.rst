@@ -10,12 +10,10 @@ and time the block. The interface note gives every port and register, and the
 specification derives the sizes and margins quoted here.
 
 Each figure names the run that gave it. ``runs/runs.csv`` gives each run's
-commit. The sign-off figures are those of run ``release_signoff`` (both
-levels rebuilt from a clean checkout) and run ``top_signoff_open`` (the top's
-whole sign-off on the same layout). The clock insertion, hold and hand-off
-figures come from run ``handoff_views``, which built the hand-off from the
-final databases of run ``release_signoff``. The release run that follows
-the final stage will renew them. An estimate is marked as one.
+commit. The figures are those of run ``release_1_0``, which rebuilt both
+levels from a clean checkout of release 1.0 (tag ``v1.0``), signed both off
+and built the hand-off views from the final databases. An estimate is marked
+as one.
 
 Hand-off files
 --------------
@@ -89,7 +87,7 @@ Outline and notch
 The die is a rectangle with the control processor tile's quarter cut out of
 its north-east corner. The top's DEF holds that quarter as its one placement
 blockage, with routing blockages on M1 to M7 over it. The figures below are
-those of the final DEF of run ``release_signoff``.
+those of the final DEF of run ``release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +127,7 @@ Pins
 Every signal pin of the top is 0.024 um wide on M4 (west, east and notch-west
 edges) or M5 (south and notch-south edges). The PHY pins of quad N lie beside
 partition N, and the notch pins face the tile. The spans are read from the
-top's LEF of run ``handoff_views``.
+top's LEF of run ``release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -207,10 +205,11 @@ Clocks and insertion
 The insertion below is measured from each clock port to the active edge of
 every register clock pin, flat across the top and the four partitions with
 the final parasitics of both levels and the constraints' on-chip derates
-(``scripts/handoff_clock_insertion.tcl``, run ``handoff_views``). The least
+(``scripts/handoff_clock_insertion.tcl``, run ``release_1_0``). The least
 figure is the early arrival and the others the late one. Bank clock pins
-are left out, because they are clocked 40 to 50 ps ahead of their registers
-on purpose.
+are left out, because they are clocked ahead of their registers on purpose
+(49.1 and 47.2 ps on the placed design, 59.7 and 52.4 ps routed at SS, run
+``top_closure``).
 
 .. list-table::
    :header-rows: 1
@@ -221,34 +220,33 @@ on purpose.
      - FF least, mean, most (ps)
    * - ``clk_core``, all levels
      - 10,916
-     - 225.1, 287.7, 319.0
-     - 136.7, 179.7, 213.2
+     - 314.8, 386.6, 414.4
+     - 171.9, 214.2, 240.8
    * - ``clk_core``, top's own registers
      - 6,732
-     - 226.7, 284.6, 306.7
-     - 136.7, 178.5, 198.5
+     - 317.1, 383.7, 403.8
+     - 171.9, 209.5, 224.0
    * - ``clk_core``, partition registers
      - 4,184
-     - 225.1, 292.6, 319.0
-     - 139.6, 181.6, 213.2
+     - 314.8, 391.3, 414.4
+     - 176.5, 221.8, 240.8
    * - ``rx_clk_0`` to ``rx_clk_3``
      - 2,847 each
-     - 175.4 to 176.1, 221.2 to 222.0, 265.1 to 265.9
-     - 92.9 to 93.3, 117.6 to 118.0, 133.3 to 133.8
+     - 175.4 to 176.0, 221.2 to 221.8, 265.1 to 265.8
+     - 92.9 to 93.2, 117.6 to 118.0, 133.3 to 133.7
    * - ``hclk``
      - 92
-     - 52.3, 63.0, 64.1
-     - 34.4, 42.0, 43.5
+     - 76.2, 92.6, 93.6
+     - 42.6, 52.4, 54.1
 
 The block's ``clk_core`` insertion must stay at most 595 ps, so that the chip
-can balance the cluster finder's clock to it, and it is 319.0 ps at SS. The
+can balance the cluster finder's clock to it, and it is 414.4 ps at SS. The
 ring port budgets count from the mean clock arrival at the top's own
 registers, and the constraints refer them to the register
 ``u_step_writer.bank_waddr[1]``. The cluster finder's ring registers should
-therefore be clocked about 284.6 ps (SS) and 178.5 ps (FF) after the
+therefore be clocked about 383.7 ps (SS) and 209.5 ps (FF) after the
 ``clk_core`` edge at the block's port. The timing models carry this insertion in
-their arcs (``ring_valid`` leaves about 420 ps after the ``clk_core`` edge in
-the SS model), so the chip's tree should treat the block's ``clk_core`` pin as a sink
+their arcs, so the chip's tree should treat the block's ``clk_core`` pin as a sink
 with that insertion rather than as a plain leaf.
 
 The rx trees need no balancing. Each partition captures ``rx_data`` on the
@@ -350,8 +348,9 @@ whatever the order:
 In test mode the synchronizers are bypassed and the reset ports reach the
 flops directly, so the tester must hold them steady while it shifts. The
 path from ``core_rst_n`` through the bypass into partition 0 meets its
-891 ps bound by only 0.6 ps at SS in shift mode (run ``release_signoff``,
-``make check-flat-timing``).
+891 ps bound by 90.7 ps at SS in shift mode (run ``release_1_0``,
+``make check-flat-timing``), because the layout bounds that port 150 ps
+tighter.
 
 Test mode and scan
 ------------------
@@ -404,7 +403,7 @@ bit is one chain.
      - 88
 
 The chain lengths are those of the layout's stitching (Floorplan, section
-"Scan chains"). The scan shift check of run ``release_signoff`` shifted all
+"Scan chains"). The scan shift check of run ``release_1_0`` shifted all
 22,358 flops of the 60 chains through the final netlists, the longest chain
 holding 407. The reset synchronizer flops (six at the top, eight in each
 partition) are not scanned.
@@ -414,7 +413,7 @@ Supply and bump array
 
 The top's supply pins are its M9 straps, 2 um wide and running from y 1.071
 to 522.729 um over the whole die, the notch included (final DEF of run
-``release_signoff``). VDD straps are centred at x 5.28, 39.84, 74.40, 108.96
+``release_1_0``). VDD straps are centred at x 5.28, 39.84, 74.40, 108.96
 and 143.52 um and VSS straps at 22.56, 57.12, 91.68 and 126.24 um, so the
 rails alternate 17.28 um apart with VDD at both edges. M8 straps 2 um wide cross them every 4.32 um. The partitions are fed
 through the top's grid and need nothing from the chip.
@@ -434,7 +433,7 @@ alternate at 17.28 um.
 
 Of the 3% static drop per rail, the partitions take 0.7% and the top 2.3%.
 Sign-off measured 0.21% in the partition and 1.77% (11.1 mV) in the top,
-1.98% in all (run ``release_signoff``). The drop is static, with ideal supplies at
+1.98% in all (run ``release_1_0``). The drop is static, with ideal supplies at
 the feed points.
 
 Power
@@ -450,14 +449,14 @@ Power
    * - ``link_partition``
      - 16.99 mW
      - 11.74 mW (4 deskew buffers)
-     - ``partition_signoff_pass``, ``release_signoff``
+     - ``release_1_0``
    * - ``guillemot_cti``, partitions included
-     - 146.3 mW at SS
-     - 130.7 mW (16 banks 62.6 mW, 4 partitions 68.0 mW)
-     - ``release_signoff``
+     - 145.65 mW at SS
+     - 130.68 mW (16 banks 62.73 mW, 4 partitions 67.95 mW)
+     - ``release_1_0``
 
 The top's figure counts each partition at the 16.99 mW of its own run. The
-32 macros draw 109.6 mW of the 146.3 mW (75%), and that share is an estimate.
+32 macros draw 109.7 mW of the 145.65 mW (75%), and that share is an estimate.
 The macro Liberty is typical only, and its power is what sign-off adds per
 macro (2.0 mW a bank, 1.0 mW a deskew buffer) plus the Liberty's clock-pin
 energy (1.345 pJ an edge, kept low by the macro clock gates). The activity
@@ -469,7 +468,7 @@ Hold
 
 Hold was timed at each corner and mode from the final database and the
 extracted parasitics, with propagated clocks and the hand-off copy of each
-mode's constraints (``make handoff``, run ``handoff_views``). The worst
+mode's constraints (``make handoff``, run ``release_1_0``). The worst
 slack is the same in both modes, because the worst paths are scan and port
 paths, which both modes time alike.
 
@@ -485,14 +484,16 @@ paths, which both modes time alike.
      - +16.5
      - +8.9
    * - ``guillemot_cti``, partitions by their models
-     - +32.1
-     - +18.3
-     - +9.8
+     - +30.5
+     - +14.7
+     - +5.5
 
-The top's models of the banks are typical at every corner, so their paths
+These figures come from the flow's extraction; sign-off extracts its own
+parasitics and reads the top's worst hold at FF as +7.1 ps and the
+partition's as +8.5 ps (run ``release_1_0``). The top's models of the banks
+are typical at every corner, so their paths
 carry twice the standard derate. The hold buffers below are counted by
-``make check-hold-buffers`` on the final DEFs (run ``handoff_views``, the
-same as in run ``release_signoff``).
+``make check-hold-buffers`` on the final DEFs (run ``release_1_0``).
 
 .. list-table::
    :header-rows: 1
@@ -508,9 +509,9 @@ same as in run ``release_signoff``).
      - 1.64%, 0.44%, 0.76%, 0.02%
      - 8%
    * - ``guillemot_cti``
-     - 5,428
-     - 453.10 um2, 6.27% of cells
-     - 1.40%, 2.60%, 2.28%, 0.00%
+     - 4,042
+     - 331.61 um2, 4.77% of cells
+     - 1.89%, 0.30%, 2.57%, 0.00%
      - 10%
 
 Ring read port and software
@@ -520,6 +521,6 @@ Ring read port and software
   ``ring_ready`` may be held low for any time. The block then skips whole
   events, ``ring_crossing`` shows the gap and SKIP_COUNT counts it.
 - IRQ_STATUS bits are cleared by writing ones, and ``irq`` is a level.
-- Link registers are copies refreshed about every 16 core cycles. STALE marks
+- Link registers are copies refreshed every 24 to 27 core cycles. STALE marks
   a copy that could not be refreshed, for example while its quad is in
   reset.

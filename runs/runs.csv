@@ -79,3 +79,7 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,top_eco_repair_design,uncommitted,guillemot_cti,eco,0.0254,,0.0076,,10269,,,trial ECO with the stock slew repair at a 5% margin on a routed top with no pin over its limit: 715 buffers in 485 nets and 2456 nets rerouted; detailed route stopped with 10269 violations and extraction refused the layout (RCX-0577); the stage now changes drivers only
 2026-12-21,top_bank_branch_unkept,uncommitted,guillemot_cti,route,0.0308,,0.0087,0,0,,,trial: bank gate branches built by the clock structure script but not kept from later repairs; the global-route repair put load buffers under the gates and the read clocks spread from 300 to 452 ps; hold buffers 4.86% (macro 0.84%); flat clk_core insertion 448.8 ps
 2026-12-21,top_closure,59b98fc,guillemot_cti,eco,0.0325,,0.0055,0,0,48604,6957,routed top of the committed flow and its ECO stage (nothing to mend; worst slew 275.9 ps of 320 in the flow's extraction); own checks pass: hold buffers 4.77% (crossing 1.89 macro 0.30 scan 2.57); bank lead 59.7 and 52.4 ps routed at SS; flat func SS +27.9 FF hold +5.5 shift SS +90.7 ps; clk_core insertion 414.4 ps skew across levels 44.6 ps
+2026-12-21,top_quick,8fa1a1b,guillemot_cti,signoff,0.0367,,0.0071,0,,48604,6644,signoff --only timing,layout on the top_closure layout with the old pending rows in place: every check passes but electrical, which fails only because nothing fails under the two pending rows (removed at 8fa1a1b); slack 42 of 42; IR passes; power 77.7 mW without the partitions (levels not run)
+2026-12-21,ci_release_candidate,4776106,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition place-partition equivalence-partition early check-floorplan all pass; 916 s; exit 0
+2026-12-21,top_grid_dead_line,04b6514,guillemot_cti,eco,,,,,,,,top floorplan to ECO rebuilt in the main build without the second M9 strap call: floorplan DEF sha256 cc13a89d and routed DEF sha256 0c4a3f45 equal to the release build's
+2026-12-21,release_1_0,8fa1a1b,both,signoff,0.0367,,0.0071,0,0,48604,6644,make signoff SIGNOFF_FLAGS="--record -j 6" in a clean clone of v1.0 with an empty build folder: both levels to GDS and the ECO stage (nothing to mend); every own check passes (hold buffers 2.86% and 4.77%; flat func SS +27.9 FF hold +5.5 shift SS +90.7 ps; clk_core insertion 414.4 ps skew across levels 44.6 ps); partition SIGNOFF PASS (28 passed; setup +78.4 hold +8.5 ps); top SIGNOFF PASS (29 passed; setup +36.7 hold +7.1 ps; power 145.65 mW; IR 1.77%); make handoff builds and reads back every view; 81.5 min; runs/signoff.csv recorded

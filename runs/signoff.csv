@@ -2,19 +2,19 @@ name,figure,value
 guillemot_cti,bench_event_latency_cycles,21
 guillemot_cti,bench_event_period_cycles,168
 guillemot_cti,bench_readout_cycles,112
-guillemot_cti,cell_area_um2,6909.48
+guillemot_cti,cell_area_um2,6643.61
 guillemot_cti,core_area_um2,77970.6
 guillemot_cti,die_area_um2,79424.8
 guillemot_cti,excepted_endpoints,1366
 guillemot_cti,exceptions,14
-guillemot_cti,hold_slack_ns,0.009917
+guillemot_cti,hold_slack_ns,0.007053
 guillemot_cti,max_delays_ns,0.891
 guillemot_cti,period_ns,0.891
-guillemot_cti,power_mw,146.296
-guillemot_cti,setup_slack_ns,0.055051
+guillemot_cti,power_mw,145.652
+guillemot_cti,setup_slack_ns,0.036731
 guillemot_cti,synth_cells,22156
 guillemot_cti,timed_endpoints,33301
-guillemot_cti,wire_length_um,714651
+guillemot_cti,wire_length_um,704811
 link_partition,bench_event_latency_cycles,21
 link_partition,bench_event_period_cycles,168
 link_partition,bench_readout_cycles,112
