@@ -110,6 +110,8 @@ them to half their length. The read-back fails and names each of them:
    FAIL link_partition.spef: Error: 1670 .../link_partition.spef line 422582, syntax error
    FAIL link_partition_slow.lib: Error: 1866 .../link_partition_slow.lib line 28404, unterminated string constant
    HANDOFF TIMING VIEWS FAIL (link_partition): link_partition.spef, link_partition_slow.lib
+   FAIL link_partition.spef: Error: 1670 .../link_partition.spef line 422582, syntax error
+   FAIL link_partition_slow.lib: Error: 1866 .../link_partition_slow.lib line 28404, unterminated string constant
    FAIL link_partition_pg.v: 3519 instances, unlike the netlist, 23651 physical cells, ports as the netlist's with VDD and VSS
    FAIL link_partition.lef: Unexpected end of file (inside MACRO/PIN) (line=3197, cell=link_partition, file=link_partition.lef) in Layout.read
    FAIL link_partition.gds: Unexpected end-of-file (position=12370208, record number=1300620, cell=link_partition), ... in Layout.read
@@ -187,3 +189,20 @@ Not checked
   not run through LVS.
 - The SDC sources under ``sdc/`` were read by the hold sessions. The sign-off
   helper they source was not copied.
+
+Release views
+-------------
+
+On the final results of run ``release_1_0`` the read-back passes at both
+levels (console excerpt in ``runs/release_1_0.rst``), and
+``make handoff-check-damaged`` on those views, in the main build folder,
+fails on each of the five cut copies:
+
+.. code-block:: text
+
+   FAIL link_partition.spef: Error: 1670 .../link_partition.spef line 422582, syntax error
+   FAIL link_partition_slow.lib: Error: 1866 .../link_partition_slow.lib line 28404, unterminated string constant
+   FAIL link_partition_pg.v: 3519 instances, unlike the netlist, 23651 physical cells, ports as the netlist's with VDD and VSS
+   FAIL link_partition.lef: Unexpected end of file (inside MACRO/PIN) (line=3197, cell=link_partition, file=link_partition.lef) in Layout.read
+   HANDOFF LAYOUT VIEWS FAIL (link_partition): link_partition_pg.v, link_partition.lef, link_partition.gds
+   The read-back failed on each of the 5 damaged views

@@ -44,10 +44,10 @@ Sign-off on the partition, ``--only mutants`` (run ``partition_mutants``):
      - 18 of 20
    * - Top, over all modules
      - 26 of 30
-     - 26 of 30 (not rerun)
+     - 26 of 30 (run ``release_1_0``)
    * - Top, control logic
      - 20 of 20
-     - 20 of 20 (not rerun)
+     - 20 of 20 (run ``release_1_0``)
 
 Still surviving in the partition: the test enable of a clock gate and the CRC
 gate's enable, which only add clock edges that no register uses, the
