@@ -159,9 +159,8 @@ top's GDS holds the partition merged four times.
 Notes
 -----
 
-- The ECO stage ran twice in this run, once for ``make signoff`` and once
-  more for ``make check-routed``, with the same result. Make held the final
-  DEF out of date after the first; the cause is not found.
+- The ECO stage ran once; its summary lines stand twice in the console
+  because the stage prints them again from its log.
 - With ``--record`` the record check writes the figures and compares none.
 - Hold at FF is below the 10 ps that the repairs aim at: +7.1 ps at the top
   by sign-off and +5.5 ps flat. Both are over the 8 ps hold uncertainty that
