@@ -143,17 +143,26 @@ $(BUILD_DIR)/link_partition/views.stage: FORCE
 	mkdir -p $(dir $@)
 	echo $(PARTITION_VIEW_STAGE) > $@.tmp && (cmp -s $@.tmp $@ || mv $@.tmp $@); rm -f $@.tmp
 
-$(PARTITION_VIEWS)/link_partition.lef: $(PARTITION_VIEW_INPUT) $(BUILD_DIR)/link_partition/views.stage \
+# The views are written to a folder of their own and only those whose content
+# changed replace the old ones, because the stock flow decides by file dates
+# whether the top's floorplan is out of date, and the views are among its
+# inputs.
+PARTITION_VIEWS_DONE = $(BUILD_DIR)/link_partition/views.done
+$(PARTITION_VIEWS_DONE): $(PARTITION_VIEW_INPUT) $(BUILD_DIR)/link_partition/views.stage \
   $(addprefix $(LAYOUT_DIR)/scripts/,write_views.tcl read_corner.tcl)
-	rm -rf $(PARTITION_VIEWS) && mkdir -p $(PARTITION_VIEWS)/sdc
-	cp $(dir $(PARTITION_SDC))*.sdc $(PARTITION_VIEWS)/sdc/
-	sed -i '/^ *set_driving_cell/d' $(PARTITION_VIEWS)/sdc/*.sdc
+	rm -rf $(PARTITION_VIEWS).new && mkdir -p $(PARTITION_VIEWS).new/sdc
+	cp $(dir $(PARTITION_SDC))*.sdc $(PARTITION_VIEWS).new/sdc/
+	sed -i '/^ *set_driving_cell/d' $(PARTITION_VIEWS).new/sdc/*.sdc
 	for corner in slow typical fast; do \
 	  DESIGN_DB=$(PARTITION_VIEW_DB) VIEW_SPEF="$(PARTITION_VIEW_SPEF)" \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_VIEWS) \
-	    VIEW_SDC=$(PARTITION_VIEWS)/sdc/$(notdir $(PARTITION_SDC)) \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_VIEWS).new \
+	    VIEW_SDC=$(PARTITION_VIEWS).new/sdc/$(notdir $(PARTITION_SDC)) \
 	    $(ROUTER) -exit $(LAYOUT_DIR)/scripts/write_views.tcl || exit 1; \
 	done
+	mkdir -p $(PARTITION_VIEWS)
+	rsync -rc --delete $(PARTITION_VIEWS).new/ $(PARTITION_VIEWS)/
+	rm -rf $(PARTITION_VIEWS).new
+	touch $@
 
 # TOP
 TOP_NETLIST ?= $(BUILD_DIR)/guillemot_cti/synth/guillemot_cti.v
@@ -172,10 +181,12 @@ TOP_PLACE_INPUTS = $(BUILD_DIR)/guillemot_cti/floorplan.sha \
   $(addprefix $(LAYOUT_DIR)/scripts/,scan_stitch.tcl check_legal.tcl write_def.tcl)
 TOP_CTS_INPUTS = $(BUILD_DIR)/guillemot_cti/place.sha \
   $(addprefix $(LAYOUT_DIR)/scripts/,cts_pre.tcl cts_post.tcl)
-TOP_ROUTE_INPUTS = $(BUILD_DIR)/guillemot_cti/cts.sha $(PARTITION_GDS) \
+# The partition's GDS carries the time it was written, so its routed DEF
+# stands for it here.
+TOP_ROUTE_INPUTS = $(BUILD_DIR)/guillemot_cti/cts.sha $(BUILD_DIR)/link_partition/route/link_partition.def \
   $(addprefix $(LAYOUT_DIR)/scripts/,top_groute.tcl top_layer_rc.tcl final_corners.tcl)
 
-$(BUILD_DIR)/guillemot_cti/floorplan.sha: $(TOP_NETLIST) $(PARTITION_VIEWS)/link_partition.lef FORCE
+$(BUILD_DIR)/guillemot_cti/floorplan.sha: $(TOP_NETLIST) $(PARTITION_VIEWS_DONE) FORCE
 	$(call stamp,$(TOP_FLOORPLAN_INPUTS))
 
 $(BUILD_DIR)/guillemot_cti/place.sha: $(BUILD_DIR)/guillemot_cti/floorplan.sha FORCE
@@ -234,7 +245,7 @@ SIGNOFF ?= signoff
 TOP_EARLY_STAGE ?= place
 PARTITION_DEF = $(BUILD_DIR)/link_partition/place/link_partition.def
 TOP_DEF       = $(BUILD_DIR)/guillemot_cti/place/guillemot_cti.def
-TOP_EARLY_INPUT = $(if $(filter synth,$(TOP_EARLY_STAGE)),$(TOP_NETLIST) $(PARTITION_VIEWS)/link_partition.lef,$(TOP_DEF))
+TOP_EARLY_INPUT = $(if $(filter synth,$(TOP_EARLY_STAGE)),$(TOP_NETLIST) $(PARTITION_VIEWS_DONE),$(TOP_DEF))
 
 .PHONY: floorplan-partition place-partition timing-partition congestion-partition cts-partition \
   route-partition views-partition \
@@ -245,7 +256,7 @@ timing-partition: $(BUILD_DIR)/link_partition/place/timing.log
 congestion-partition: $(BUILD_DIR)/link_partition/congestion/macro_ends.rpt
 cts-partition: $(PARTITION_RESULTS)/4_cts.odb
 route-partition: $(BUILD_DIR)/link_partition/route/link_partition.def
-views-partition: $(PARTITION_VIEWS)/link_partition.lef
+views-partition: $(PARTITION_VIEWS_DONE)
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_DEF)
 timing-top: $(BUILD_DIR)/guillemot_cti/place/timing.log
