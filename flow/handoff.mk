@@ -17,7 +17,7 @@ HANDOFF_FINAL_PARTITION ?= $(if $(filter $(BUILD_DIR)/link_partition/final,$(PAR
 HANDOFF_FINAL_TOP       ?= $(if $(filter $(BUILD_DIR)/guillemot_cti/final,$(TOP_FINAL_DIR)),final-top)
 
 HANDOFF_SCRIPT_FILES = $(LAYOUT_DIR)/handoff.mk $(LAYOUT_DIR)/scripts/read_corner.tcl \
-  $(addprefix $(HANDOFF_SCRIPTS)/,handoff_abstract.tcl handoff_lef.py handoff_views.tcl \
+  $(addprefix $(HANDOFF_SCRIPTS)/,handoff_abstract.tcl handoff_lef.py handoff_libraries.tcl handoff_views.tcl \
     handoff_hold.tcl handoff_clock_insertion.tcl check_hold_buffers.tcl read_level.tcl read_flat.tcl)
 handoff_inputs = $(addprefix $(2)/$(1).,odb def v gds spef sdc) \
   $(wildcard $(REPO_DIR)/constraints/$(1)/*.sdc) $(HANDOFF_SCRIPT_FILES)

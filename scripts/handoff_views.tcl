@@ -1,15 +1,7 @@
 # LIBRARIES
 # One corner a session, so that no corner's model takes another's clock to
 # output.
-set level $::env(HANDOFF_LEVEL)
-set corner $::env(HANDOFF_CORNER)
-source $::env(LAYOUT_DIR)/scripts/read_corner.tcl
-if {$level eq "link_partition"} {
-  read_liberty $library_dir/fakeregfile_64x64.lib
-} else {
-  read_liberty $library_dir/fakeregfile_128x64.lib
-  read_liberty $::env(HANDOFF_PARTITION_DIR)/link_partition_$corner.lib
-}
+source [file dirname [info script]]/handoff_libraries.tcl
 
 # DESIGN
 read_db $::env(HANDOFF_DB)
