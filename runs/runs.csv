@@ -85,3 +85,4 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,release_1_0,8fa1a1b,both,signoff,0.0367,,0.0071,0,0,48604,6644,make signoff SIGNOFF_FLAGS="--record -j 6" in a clean clone of v1.0 with an empty build folder: both levels to GDS and the ECO stage (nothing to mend); every own check passes (hold buffers 2.86% and 4.77%; flat func SS +27.9 FF hold +5.5 shift SS +90.7 ps; clk_core insertion 414.4 ps skew across levels 44.6 ps); partition SIGNOFF PASS (28 passed; setup +78.4 hold +8.5 ps); top SIGNOFF PASS (29 passed; setup +36.7 hold +7.1 ps; power 145.65 mW; IR 1.77%); make handoff builds and reads back every view; 81.5 min; runs/signoff.csv recorded
 2026-12-21,handoff_damaged_release,79369bc,link_partition,handoff,,,,,,,,make handoff-check-damaged on the release views in the main build: the read-back fails on each of the five cut views (SPEF, SS Liberty, netlist with supply pins, LEF, GDS) and names each
 2026-12-21,views_by_content,7b00ed3,both,eco,,,,,,,,partition views written to a folder of their own and synchronized by content, and the partition's routed DEF standing for its GDS in the top's route inputs: make final-top final-partition rebuilt both levels with the same routed DEFs as release_1_0 (partition equal, top sha256 0c4a3f45), and a second call redid nothing
+2026-12-21,ci_after_release,0e11013,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition place-partition equivalence-partition early check-floorplan all pass; 794 s; exit 0
