@@ -430,6 +430,13 @@ acknowledgement reaches the slave before the bit rises. While ``hresetn`` is
 low, ``hreadyout`` is high and ``hresp`` low. An access that was in flight in the
 core when ``hresetn`` fell is completed there and its result discarded.
 
+A core reset shorter than two hclk cycles can end before CORE_IN_RESET has
+risen. An access whose request was already under way is then performed by the
+core after the reset and still ends with ERROR, because the slave sees
+CORE_IN_RESET before the acknowledgement. Software that sees ERROR from a core
+register while the core was being reset cannot tell whether the access took
+effect, and reads the register again.
+
 Register map
 ------------
 
@@ -508,17 +515,22 @@ Byte addresses. RW registers reset to the value given. RO counters count modulo
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 ALIGNED, bit 1 REALIGN, bit 2 SKIP, bit 3 DROP
+     - bit 0 ALIGNED, bit 1 REALIGN, bit 2 SKIP, bit 3 DROP, bit 4 LINK_FAULT (release 1.1)
    * - 0x003C
      - IRQ_ENABLE
      - RW
      - 0
-     - bits 3:0, as IRQ_STATUS
+     - bits 4:0, as IRQ_STATUS (bits 3:0 in release 1.0)
    * - 0x0040
      - MARKER_EVENT
      - RO
      - 0
      - bits 15:0 event number of the last marker event aligned on
+   * - 0x0044
+     - FAULT_LINKS
+     - RW1C
+     - 0
+     - bit g set when global link g faults, bits 15:0 (release 1.1; unmapped in release 1.0)
    * - 0x1000 + 0x100p
      - PART_CONTROL
      - RW
@@ -577,6 +589,132 @@ that took it), or whose quad is in reset, reads with STALE set and its last
 values. A read never waits on ``rx_clk``. The OVERFLOW, EVENT_MISMATCH and
 LOCK_LOST bits are sticky until the next realignment. A write to SCRATCH and a
 read of it meet only in order: the bus performs one transfer at a time.
+
+Link fault record
+-----------------
+
+Release 1.1 adds the FAULT_LINKS register and the LINK_FAULT interrupt, so that
+software can tell which link faulted after the realignment has already cleared
+its FAULT flag. Release 1.0 answers 0x0044 with ERROR as an unmapped address,
+reads IRQ_STATUS bit 4 and IRQ_ENABLE bit 4 as 0, and ignores writes to them.
+
+The alignment controller keeps a registered copy of each link's FAULT flag, as
+the partition shows it in ``link_status``. The copy is loaded at every
+``clk_core`` edge and held at 0 while the core is in reset. It rises 4 or 5
+``clk_core`` edges after the ``rx_clk`` edge that sets the receiver's fault
+(5 when that edge falls in the capture window of the first synchronizer
+stage; either count is correct), and falls the same way after a realignment
+clears the receiver's fault. Below, a rise of link g at edge n means that the
+copy of link g was 0 before edge n and is 1 after it.
+
+The core performs a register access at one ``clk_core`` edge, the perform edge:
+the 4th after the ``hclk`` edge at which the slave raises its request (the 5th
+when the two edges nearly coincide), which is the end of the first data-phase
+cycle once the previous acknowledgement has been seen low. Only an access to
+the core's own registers (byte addresses 0x0010 to 0x0044) acts on them. A
+partition register whose word address within its partition's 256 bytes is
+also 0x11, 0x0E or 0x0F (0x1044, 0x1038 and 0x103C + 0x100p) never touches
+FAULT_LINKS or IRQ_STATUS. A clearing write at edge n is a write to
+FAULT_LINKS performed at edge n, and it clears the bits whose ``hwdata`` bit
+is 1.
+
+FAULT_LINKS bit g after edge n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case at edge n
+     - Bit g after edge n
+   * - core in reset
+     - 0
+   * - rise of link g, with or without a clearing write of bit g
+     - 1
+   * - clearing write of bit g, no rise of link g
+     - 0
+   * - otherwise
+     - unchanged
+
+IRQ_STATUS.LINK_FAULT (bit 4) after edge n, where a bit of FAULT_LINKS goes
+from 0 to 1 at edge n if it is 0 before the edge, or is cleared at the edge,
+and is 1 after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case at edge n
+     - LINK_FAULT after edge n
+   * - core in reset
+     - 0
+   * - some bit of FAULT_LINKS goes from 0 to 1
+     - 1, even with a write of 1 to IRQ_STATUS bit 4 at the same edge
+   * - no such bit, and a write of 1 to IRQ_STATUS bit 4
+     - 0
+   * - otherwise
+     - unchanged
+
+Several links rising at one edge set all their bits and LINK_FAULT once. A
+rise of a link whose bit is already 1 and not being cleared changes neither
+register. ``irq`` is high while any bit of IRQ_STATUS with its IRQ_ENABLE bit is
+set, bit 4 included, with the same delay as the other bits: the core registers
+the OR at the next ``clk_core`` edge, and the hclk side passes it through two
+synchronizer flops and an output register.
+
+A read of FAULT_LINKS performed at edge n returns the bits as they stood before
+edge n, with bits 31:16 zero, and the value then holds until the slave has
+taken it. Writes of 0 change nothing. Only a rise sets a bit, not a level: a
+link that stays faulted sets its bit once, and a bit that software clears
+stays 0 until the link's copy falls and rises again. The copy falls only
+after a realignment has cleared the receiver's fault.
+
+To miss no link, software handles LINK_FAULT in this order:
+
+1. Write 0x10 to IRQ_STATUS.
+2. Read FAULT_LINKS.
+3. Write the value read back to FAULT_LINKS.
+
+A link that first rises after step 1 either is in the value read, or rises
+after step 3 and sets LINK_FAULT again. Reading FAULT_LINKS before clearing
+LINK_FAULT can lose a link: a rise between the read and the IRQ_STATUS write
+sets a bit that the interrupt no longer reports. The order above can give an
+interrupt with no new bit set, when a link rises between steps 1 and 2.
+
+Special cases:
+
+- A fault flag already high when the core reset ends. The core reset clears
+  neither the receiver's fault nor its cause; only a realignment or the
+  quad's rx reset does. The partition's status synchronizer and the
+  controller's copy are held at 0 in the reset, so a fault that is still high
+  at the receiver rises again at the fourth ``clk_core`` edge after the reset
+  ends for the logic, and sets its bit and LINK_FAULT as any rise. The
+  realignment that follows every core reset then clears it.
+- A fault while its quad's rx reset is asserted. The rx reset clears the
+  receivers' fault flags at the next ``rx_clk`` edge, and the copies fall 4 or
+  5 core edges later, so a fault that the receiver would set after the reset
+  is asserted gives no rise. Two cases still set a bit. A fault set at the
+  last ``rx_clk`` edge before the reset reaches the receiver rises about four
+  core edges later, while ``rx_reset`` is already shown. With ``rx_clk``
+  stopped, a fault flag that was high holds its value, since the receiver's
+  reset is synchronous. Every core reset then gives it a new rise after the
+  reset, and no realignment can clear it until the quad's clock runs again.
+- A bit that was set before an rx reset stays set: FAULT_LINKS is cleared
+  only by a write or the core reset.
+- Two or more links faulting at once, as after an overflow of the whole quad,
+  set all their bits at one edge and LINK_FAULT once.
+- CONTROL.ENABLE cleared while the controller runs stops the reads but not
+  the writes, so every aligned link overflows and faults about 64 blocks later.
+  FAULT_LINKS then reads 0xFFFF. Software that disables the controller masks
+  IRQ_ENABLE bit 4 first and clears FAULT_LINKS after enabling it again.
+- A read in the first cycle after the core reset. CORE_IN_RESET stays high
+  for four hclk cycles after ``core_rst_n`` rises, so a core access whose
+  address phase comes after CORE_IN_RESET has fallen is performed at least 18
+  ``clk_core`` edges after the reset ends, after any rise of a fault held
+  across the reset. It reads those bits set. After a core reset shorter than
+  two hclk cycles, an access already under way can be performed and still end
+  with ERROR (see the AHB-Lite slave). A clearing write of FAULT_LINKS can so
+  take effect although the bus reports an error.
+- A hclk reset alone changes neither FAULT_LINKS nor IRQ_STATUS, except
+  through an access that was in flight when ``hresetn`` fell, which the core
+  completes.
 
 Reset of one domain alone
 -------------------------

@@ -450,6 +450,98 @@ none of those runs called for an RTL change. From the freeze on, a change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 named in its commit message.
 
+ECO 1: link fault record
+------------------------
+
+Release 1.1 adds the FAULT_LINKS register and the LINK_FAULT interrupt bit of
+the interface note (Link fault record) to the released top as an ECO. The
+partition, its GDS and views, the top's ports and every placed cell of the top
+stay as released. Release 1.0's RTL, testbench and layout scripts are not
+changed, so ``make`` still rebuilds its databases. The RTL and testbench change
+is kept as patches in ``eco/``, and the build applies them to a copy.
+
+RTL change:
+
+- ``align_controller`` brings out each link's rise, the partition's FAULT bit
+  as it enters the registered copy, ANDed with the inverted copy.
+- ``core_registers`` holds FAULT_LINKS (16 flops), IRQ_STATUS bit 4 and
+  IRQ_ENABLE bit 4, decodes word 0x11 for reads and clearing writes, and
+  includes bit 4 in the OR that drives ``irq_core``.
+- ``ahb_slave`` maps 0x0044 as a core register. The decode's upper bound moves
+  from 0x40 to 0x44.
+
+The layout stage works on release 1.0's final top database and changes no
+existing cell. Each changed function is built so that the released logic
+stays in place and the new term is added at the input of the register that
+it changes:
+
+- Every new decode of words 0x11, 0x0E and 0x0F is ANDed with ``pending`` and
+  ``address[8]`` low, the released condition of a local access, and a clear or
+  write also with ``write``. Partition registers share these word numbers,
+  and ``read_data`` holds its value through its D pin between accesses.
+- A read of word 0x11 gave 0 in release 1.0, so each bit of ``read_data`` gets
+  its new value ORed in at its D pin, selected by that decode (and by the
+  decodes of words 0x0E and 0x0F for bit 4).
+- A rise is taken from the D pin and QN of the controller's copy, so a
+  FAULT_LINKS bit is set at the same edge as the copy rises.
+- ``irq_core`` gets IRQ_STATUS bit 4 AND IRQ_ENABLE bit 4 ORed in, under the
+  core reset.
+- In the AHB slave, an address phase to 0x0044 with a 32-bit size went to the
+  ERROR state. The new term steers the state register to the first core state
+  and keeps ``hresp`` low in exactly that case, and only while the core is out
+  of reset. Every other address keeps the released decode.
+- The new flops are scan flops clocked from the nearest leaf of the ``clk_core``
+  tree and inserted into the nearest ``clk_core`` chain.
+- Each new cell is placed at the mean of the cells that it connects to, and
+  only fill is taken out to make room.
+
+The rise adds a NAND, a NOR, two OR4 levels and an OA21 behind the copy's D
+pin, which the partitions' ``link_status`` reaches over a long wire. The run
+record gives that path's slack.
+
+Estimate of the cells that the stage adds, made from its gate-level design
+before the stage was first run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Flops
+     - Gates
+   * - FAULT_LINKS, per bit an inverter, hold, rise, LINK_FAULT term and next state
+     - 16
+     - 80
+   * - LINK_FAULT set, an OR of 16
+     -
+     - 5
+   * - IRQ_STATUS bit 4, IRQ_ENABLE bit 4 and ``irq_core``
+     - 2
+     - 7
+   * - Decode of words 0x11, 0x0E and 0x0F for reads and writes
+     -
+     - 14
+   * - Read data, bits 15:0 and the two more terms of bit 4
+     -
+     - 19
+   * - AHB decode of 0x0044, state and ``hresp``
+     -
+     - 18
+   * - Buffers and stronger drivers that repair may add
+     -
+     - 15
+   * - Total
+     - 18
+     - 158
+
+So about 175 cells are added and none removed. About 175 new nets are routed,
+and about 120 existing nets are routed again, because they gain a load or a
+driver: the held address, ``pending``, ``write`` and write data, the copies'
+D and QN nets, the core and hclk resets, the AHB address and control inputs,
+the slave's state, the changed D pins, the clock leaves, the scan enable and
+the scan link that the new flops join. The ECO's sign-off configuration holds
+these as goals: at most 220 cells added, none removed and at most 350 nets
+rerouted.
+
 Known weaknesses
 ----------------
 
@@ -464,6 +556,12 @@ closed.
   partitions are checked by the handshake run without words. A word of one
   link paired with a word of another link from a different event is covered
   by the testbench's mixed-event checks, not by the model.
+- A core reset shorter than two hclk cycles can end before CORE_IN_RESET
+  rises. A core register access already under way is then performed after
+  the reset and still ends with ERROR, so software cannot tell whether a
+  write took effect. Release 1.0 behaves so for every core register, and ECO 1
+  keeps its logic. A fix would hold the core's request edge detector for
+  about ten cycles after the reset. No testbench run makes such a pulse.
 - A 3-link partition (``LINKS_PER_PARTITION`` = 3) is not built; the gearbox
   that it needs does not exist, and only 4 is supported.
 - A link that misses the orbit marker by its arming delay waits a whole orbit,
