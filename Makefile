@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/eco.mk
+include flow/eco1.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/targets.mk
@@ -25,7 +26,7 @@ include flow/handoff.mk
 # SIGN-OFF
 SIGNOFF ?= signoff
 
-.PHONY: lock signoff-function early ci-test signoff
+.PHONY: lock signoff-function eco1-function early ci-test signoff
 
 lock:
 	$(SIGNOFF) lock
@@ -62,15 +63,20 @@ check-phy-capture: $(PHY_CHECK_NETLIST)
 # and the top is placed on views of the placed partition, so CI neither
 # routes nor builds clock trees.
 ci-test:
-	$(MAKE) signoff-function bench-partition place-partition equivalence-partition early check-floorplan \
-	  PARTITION_VIEW_STAGE=place
+	$(MAKE) signoff-function bench-partition eco1-function place-partition equivalence-partition early \
+	  check-floorplan PARTITION_VIEW_STAGE=place
+
+# ECO 1 in CI: the patches applied to a copy, then its design and testbench
+eco1-function: eco1-sources
+	$(SIGNOFF) run signoff/guillemot_cti_eco1.toml --only lock,design,bench
 
 # Every level from a clean checkout to GDS and through the top's ECO stage,
-# the own checks on the final levels, the whole sign-off of each level, one
-# after the other, and last the hand-off views. Every
-# step runs before the target fails, so one run shows every miss.
-# SIGNOFF_FLAGS passes options to both runs, such as --record after a change
-# that moves the recorded figures.
+# ECO 1 on release 1.0's final top, the own checks on the final levels and
+# on the ECO's top, the whole sign-off of each configuration with the
+# release bars, one after the other, and last the hand-off views of the
+# partition and of the ECO's top. Every step runs before the target fails,
+# so one run shows every miss. SIGNOFF_FLAGS passes options to every run,
+# such as --record after a change that moves the recorded figures.
 SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = check-scan-shift check-reset-state check-hold-buffers check-clock-tree \
   check-flat-timing check-cell-mix check-floorplan check-phy-capture
@@ -89,15 +95,21 @@ check-routed: final-top final-partition
 	    PHY_CHECK_SPEF=$(PARTITION_FINAL_DIR)/link_partition.spef || status=1; \
 	done; exit $$status
 
+SIGNOFF_CONFIGS = link_partition guillemot_cti guillemot_cti_eco1
+
 signoff: final-top final-partition
 	status=0; \
-	python3 scripts/bump_sources.py $(TOP_FINAL_DIR)/guillemot_cti.def \
-	  | cmp -s - signoff/guillemot_cti.bumps.toml \
-	  || { echo "The bump array does not match the routed top: run make bumps"; status=1; }; \
+	$(MAKE) eco1-top eco1-synth || status=1; \
+	for def in $(TOP_FINAL_DIR)/guillemot_cti.def $(ECO1_FINAL_DIR)/guillemot_cti.def; do \
+	  python3 scripts/bump_sources.py $$def | cmp -s - signoff/guillemot_cti.bumps.toml \
+	    || { echo "The bump array does not match $$def: run make bumps"; status=1; }; \
+	done; \
 	$(MAKE) check-routed || status=1; \
-	$(SIGNOFF) run signoff/link_partition.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/guillemot_cti.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) handoff-eco1 || status=1; \
 	exit $$status
 
 help:

@@ -1,0 +1,680 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_start.spef
+}
+source $::env(LAYOUT_DIR)/scripts/scan_common.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc eco1_worst_slack {delay} {
+  set worst 1e9
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack -$delay -corner $corner])}]
+  }
+  return $worst
+}
+
+proc report_state {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO1 %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + [sta::max_fanout_violation_count]}]
+  puts "ECO1 $label: $misses pins over their slew, capacitance or fanout limits"
+  return $misses
+}
+
+report_state before
+set start_setup [eco1_worst_slack max]
+set start_hold [eco1_worst_slack min]
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+
+# OBJECTS BY QUERY
+# Registers go by their RTL names, which synthesis keeps, ports by the
+# buffer that every input port has.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set end [string first "\$" $name]
+  if {$end > 0} {
+    dict lappend registers [string map {\\ ""} [string range $name 0 [expr {$end - 1}]]] $inst
+  }
+}
+proc register {name} {
+  if {![dict exists $::registers $name] || [llength [dict get $::registers $name]] != 1} {
+    error "ECO1: register $name is not a single instance"
+  }
+  return [lindex [dict get $::registers $name] 0]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "ECO1: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc port_copy {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "ECO1: no port $name"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match "BUF*" [[$buffer getMaster] getName]]} {
+    error "ECO1: port $name does not drive a single buffer"
+  }
+  return [pin_net $buffer Y]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Every copy of a net through buffers and pairs of inverters, with the
+# place of its driver, for the synchronized resets.
+proc true_copies {net} {
+  set copies {}
+  set queue [list $net 1]
+  while {[llength $queue] > 0} {
+    lassign $queue net polarity
+    set queue [lrange $queue 2 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        if {$polarity} {
+          lappend copies $net {*}[center $inst]
+        }
+      } elseif {[string match "BUF*" $master]} {
+        lappend queue [pin_net $inst Y] $polarity
+      } elseif {[string match "INV*" $master]} {
+        lappend queue [pin_net $inst Y] [expr {!$polarity}]
+      }
+    }
+  }
+  return $copies
+}
+
+# NEW CELLS
+# Each new cell is listed with its pins. A pin goes to an existing net or to
+# a new net, which is created on first use under its ECO name.
+set new_cells {}
+set touched [dict create]
+
+proc net_named {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+proc add_cell {master name pins} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster ${master}_ASAP7_75t_L] $name]
+  if {$inst eq "NULL"} {
+    error "ECO1: cannot create $name"
+  }
+  dict for {pin net} $pins {
+    if {![string match "*_p_odb__dbNet" $net]} {
+      set net [net_named $net]
+    }
+    [$inst findITerm $pin] connect $net
+    dict set ::touched [$net getName] $net
+  }
+  lappend ::new_cells $inst
+  return $inst
+}
+
+# Moves the D pin of an existing register to a new net, which the patch
+# then drives, and returns the register's old next-state net.
+set changed_pins {}
+proc take_d {inst new_name} {
+  lappend ::changed_pins [$inst findITerm D]
+  set iterm [$inst findITerm D]
+  set old [$iterm getNet]
+  $iterm disconnect
+  set net [net_named $new_name]
+  $iterm connect $net
+  dict set ::touched [$old getName] $old
+  dict set ::touched $new_name $net
+  return $old
+}
+
+# CORE REGISTER DECODE
+# Flops give only QN, so every register comes inverted. Word 0x11 is
+# FAULT_LINKS, 0x0E IRQ_STATUS and 0x0F IRQ_ENABLE.
+set pending_n [pin_net [register u_core_registers.pending] QN]
+set write_n [pin_net [register u_core_registers.write] QN]
+foreach bit {0 1 2 3 4 8} {
+  set address_n($bit) [pin_net [register "u_core_registers.address\[$bit\]"] QN]
+}
+lassign [center [register "u_core_registers.read_data\[0\]"]] core_x core_y
+set core_reset eco1_core_reset
+
+add_cell NOR3x1 eco1_decode_0 "A $pending_n B $address_n(4) C $address_n(0) Y eco1_pending_a4_a0"
+add_cell AND4x1 eco1_decode_1 "A $address_n(8) B $address_n(3) C $address_n(2) D $address_n(1) Y eco1_a8_a3_a2_a1_low"
+add_cell AND2x2 eco1_decode_2 "A eco1_pending_a4_a0 B eco1_a8_a3_a2_a1_low Y eco1_read_fault_links"
+add_cell INVx1 eco1_decode_3 "A $write_n Y eco1_write"
+add_cell NAND3x1 eco1_decode_4 "A eco1_pending_a4_a0 B eco1_a8_a3_a2_a1_low C eco1_write Y eco1_clear_fault_links_n"
+add_cell NOR3x1 eco1_decode_5 "A $pending_n B $address_n(3) C $address_n(2) Y eco1_pending_a3_a2"
+add_cell INVx1 eco1_decode_6 "A $address_n(1) Y eco1_a1"
+add_cell AND4x1 eco1_decode_7 "A eco1_pending_a3_a2 B eco1_a1 C $address_n(8) D $address_n(4) Y eco1_irq_word"
+add_cell AND2x2 eco1_decode_8 "A eco1_irq_word B $address_n(0) Y eco1_read_irq_status"
+add_cell INVx1 eco1_decode_9 "A $address_n(0) Y eco1_a0"
+add_cell AND2x2 eco1_decode_10 "A eco1_irq_word B eco1_a0 Y eco1_read_irq_enable"
+add_cell NAND2x1 eco1_decode_11 "A eco1_read_irq_status B eco1_write Y eco1_write_irq_status_n"
+add_cell AND2x2 eco1_decode_12 "A eco1_read_irq_enable B eco1_write Y eco1_write_irq_enable"
+add_cell INVx1 eco1_decode_13 "A eco1_write_irq_enable Y eco1_write_irq_enable_n"
+
+# FAULT_LINKS
+# A link rises when the controller's copy of its fault flag is high and a
+# second register, one cycle behind the copy, is low. The copy's own D pin
+# is not used, because the partitions' status reaches it over long wires. A
+# bit holds unless it is cleared, and a rise sets it even in the cycle of a
+# clearing write. A rise on a bit that is not held raises LINK_FAULT.
+proc add_flop {name pins} {
+  set flop [odb::dbInst_create $::block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] $name]
+  dict for {pin net} $pins {
+    [$flop findITerm $pin] connect [net_named $net]
+    dict set ::touched $net [net_named $net]
+  }
+  lappend ::new_cells $flop
+  lappend ::clock_flops $flop
+  return $flop
+}
+
+set clock_flops {}
+for {set link 0} {$link < 16} {incr link} {
+  set copy_n [pin_net [register "u_align_controller.link_fault\[$link\]"] QN]
+  add_cell INVx1 "eco1_rise_$link\_0" "A $copy_n Y eco1_copy_$link"
+  add_flop "u_align_controller.fault_last\\\[$link\\\]\$_DFF_P_" \
+    "D eco1_copy_$link QN eco1_copy_last_n_$link"
+  set wdata_n [pin_net [register "u_core_registers.wdata\[$link\]"] QN]
+  set read_flop [register "u_core_registers.read_data\[$link\]"]
+  add_flop "u_core_registers.fault_links\\\[$link\\\]\$_SDFF_PP0_" \
+    "D eco1_fault_links_next_$link QN eco1_fault_links_n_$link"
+
+  add_cell INVx1 "eco1_fault_$link\_0" "A eco1_fault_links_n_$link Y eco1_fault_links_$link"
+  add_cell OA21x2 "eco1_fault_$link\_1" "A1 eco1_clear_fault_links_n A2 $wdata_n B eco1_fault_links_$link Y eco1_hold_$link"
+  add_cell NAND2x1 "eco1_fault_$link\_2" "A eco1_copy_$link B eco1_copy_last_n_$link Y eco1_rise_n_$link"
+  add_cell NOR2x1 "eco1_fault_$link\_3" "A eco1_rise_n_$link B eco1_hold_$link Y eco1_new_$link"
+  add_cell OA21x2 "eco1_fault_$link\_4" "A1 eco1_hold_$link A2 eco1_new_$link B $core_reset Y eco1_fault_links_next_$link"
+  dict set touched [$copy_n getName] $copy_n
+
+  # Word 0x11 read 0 before, so its value is ORed into the read data.
+  set read_next [take_d $read_flop "eco1_read_data_next_$link"]
+  if {$link != 4} {
+    add_cell AO21x1 "eco1_read_$link" "A1 eco1_read_fault_links A2 eco1_fault_links_$link B $read_next Y eco1_read_data_next_$link"
+  } else {
+    set read_next_4 $read_next
+  }
+}
+
+add_cell OR4x1 eco1_link_fault_0 "A eco1_new_0 B eco1_new_1 C eco1_new_2 D eco1_new_3 Y eco1_new_0_3"
+add_cell OR4x1 eco1_link_fault_1 "A eco1_new_4 B eco1_new_5 C eco1_new_6 D eco1_new_7 Y eco1_new_4_7"
+add_cell OR4x1 eco1_link_fault_2 "A eco1_new_8 B eco1_new_9 C eco1_new_10 D eco1_new_11 Y eco1_new_8_11"
+add_cell OR4x1 eco1_link_fault_3 "A eco1_new_12 B eco1_new_13 C eco1_new_14 D eco1_new_15 Y eco1_new_12_15"
+add_cell OR4x1 eco1_link_fault_4 "A eco1_new_0_3 B eco1_new_4_7 C eco1_new_8_11 D eco1_new_12_15 Y eco1_link_fault_set"
+
+# IRQ BIT 4 AND IRQ_CORE
+set wdata_n_4 [pin_net [register "u_core_registers.wdata\[4\]"] QN]
+foreach {name net} {irq_status eco1_status_4 irq_enable eco1_enable_4} {
+  add_flop "u_core_registers.$name\\\[4\\\]\$_SDFF_PP0_" "D ${net}_next QN ${net}_n"
+}
+add_cell NOR2x1 eco1_status_0 "A eco1_write_irq_status_n B $wdata_n_4 Y eco1_status_clear"
+add_cell NOR2x1 eco1_status_1 "A eco1_status_4_n B eco1_status_clear Y eco1_status_hold"
+add_cell OA21x2 eco1_status_2 "A1 eco1_status_hold A2 eco1_link_fault_set B $core_reset Y eco1_status_4_next"
+add_cell AOI22x1 eco1_enable_0 "A1 eco1_write_irq_enable A2 $wdata_n_4 B1 eco1_write_irq_enable_n B2 eco1_enable_4_n Y eco1_enable_4_value"
+add_cell AND2x2 eco1_enable_1 "A eco1_enable_4_value B $core_reset Y eco1_enable_4_next"
+
+set irq_next [take_d [register u_core_registers.irq_core] eco1_irq_core_next]
+add_cell NOR2x1 eco1_irq_0 "A eco1_status_4_n B eco1_enable_4_n Y eco1_status_enabled_4"
+add_cell AO21x1 eco1_irq_1 "A1 eco1_status_enabled_4 A2 $core_reset B $irq_next Y eco1_irq_core_next"
+
+# Bit 4 of the read data also carries IRQ_STATUS and IRQ_ENABLE bit 4.
+add_cell INVx1 eco1_read_4_0 "A eco1_status_4_n Y eco1_status_4"
+add_cell INVx1 eco1_read_4_1 "A eco1_enable_4_n Y eco1_enable_4"
+add_cell AO21x1 eco1_read_4_2 "A1 eco1_read_irq_enable A2 eco1_enable_4 B $read_next_4 Y eco1_read_4_enable"
+add_cell AO221x1 eco1_read_4_3 "A1 eco1_read_fault_links A2 eco1_fault_links_4 B1 eco1_read_irq_status B2 eco1_status_4 C eco1_read_4_enable Y eco1_read_data_next_4"
+
+# AHB DECODE OF 0x0044
+# The released slave answered 0x0044 with ERROR. An address phase to it
+# with a 32-bit size, taken while the core is out of reset, now goes to the
+# first core state with hresp low. The slave's default branch also covers
+# the unused states 6 and 7, so the term does too.
+set state_n {}
+foreach bit {0 1 2} {
+  lappend state_n [pin_net [register "u_ahb_slave.state\[$bit\]"] QN]
+}
+set hreadyout_n [pin_net [register u_ahb_slave.hreadyout] QN]
+set core_out_of_reset [pin_net [register u_core_reset_flag.u_sync.stage2] QN]
+set hclk_reset eco1_hclk_reset
+for {set bit 0} {$bit < 16} {incr bit} {
+  set haddr($bit) [port_copy "haddr\[$bit\]"]
+}
+foreach bit {0 1 2} {
+  set hsize($bit) [port_copy "hsize\[$bit\]"]
+}
+
+add_cell AND3x1 eco1_ahb_0 "A [lindex $state_n 0] B [lindex $state_n 1] C [lindex $state_n 2] Y eco1_ahb_idle"
+add_cell NOR2x1 eco1_ahb_1 "A [lindex $state_n 2] B [lindex $state_n 1] Y eco1_ahb_unused"
+add_cell OR2x2 eco1_ahb_2 "A eco1_ahb_idle B eco1_ahb_unused Y eco1_ahb_default"
+add_cell OR4x1 eco1_ahb_3 "A $haddr(15) B $haddr(14) C $haddr(13) D $haddr(12) Y eco1_haddr_15_12"
+add_cell OR4x1 eco1_ahb_4 "A $haddr(11) B $haddr(10) C $haddr(9) D $haddr(8) Y eco1_haddr_11_8"
+add_cell OR4x1 eco1_ahb_5 "A $haddr(7) B $haddr(5) C $haddr(4) D $haddr(3) Y eco1_haddr_7_3"
+add_cell OR4x1 eco1_ahb_6 "A $haddr(1) B $haddr(0) C $hsize(2) D $hsize(0) Y eco1_haddr_1_0"
+add_cell OR4x1 eco1_ahb_7 "A eco1_haddr_15_12 B eco1_haddr_11_8 C eco1_haddr_7_3 D eco1_haddr_1_0 Y eco1_ahb_other"
+add_cell INVx1 eco1_ahb_8 "A eco1_ahb_other Y eco1_ahb_zeros"
+add_cell INVx1 eco1_ahb_9 "A $hreadyout_n Y eco1_hreadyout"
+add_cell AND5x1 eco1_ahb_10 "A $haddr(6) B $haddr(2) C $hsize(1) D [port_copy hsel] E [port_copy hready] Y eco1_ahb_ones"
+add_cell AND5x1 eco1_ahb_11 "A [port_copy {htrans[1]}] B $core_out_of_reset C $hclk_reset D eco1_ahb_default E eco1_hreadyout Y eco1_ahb_start"
+add_cell AND3x1 eco1_ahb_12 "A eco1_ahb_ones B eco1_ahb_start C eco1_ahb_zeros Y eco1_ahb_core"
+add_cell INVx1 eco1_ahb_13 "A eco1_ahb_core Y eco1_ahb_core_n"
+
+set state_next {}
+foreach bit {0 1 2} {
+  lappend state_next [take_d [register "u_ahb_slave.state\[$bit\]"] "eco1_state_next_$bit"]
+}
+set hresp_next [take_d [register u_ahb_slave.hresp] eco1_hresp_next]
+add_cell AND2x2 eco1_ahb_14 "A [lindex $state_next 0] B eco1_ahb_core_n Y eco1_state_next_0"
+add_cell OR2x2 eco1_ahb_15 "A [lindex $state_next 1] B eco1_ahb_core Y eco1_state_next_1"
+add_cell AND2x2 eco1_ahb_16 "A [lindex $state_next 2] B eco1_ahb_core_n Y eco1_state_next_2"
+add_cell AND2x2 eco1_ahb_17 "A $hresp_next B eco1_ahb_core_n Y eco1_hresp_next"
+
+puts "ECO1: [llength $new_cells] cells built, [llength $clock_flops] of them flops"
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells that it connects to, found
+# by a few rounds of averaging, since new cells also hang on each other.
+# High-fanout nets do not pull.
+set new_names [lsort [lmap inst $new_cells {$inst getName}]]
+proc is_new {inst} {
+  return [expr {[lsearch -exact -sorted $::new_names [$inst getName]] >= 0}]
+}
+foreach inst $new_cells {
+  set position($inst) [list $core_x $core_y]
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24
+          || [string match "eco1_*_reset" [$net getName]]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst} {
+          continue
+        }
+        if {[is_new $peer]} {
+          lassign $position($peer) x y
+        } else {
+          lassign [center $peer] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      set position($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+
+# Fill is taken out only under each new cell's place and a little around,
+# and every start cell is locked while the new ones are legalized.
+set window [expr {3 * $dbu}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set removed_fill 0
+set fill_bins [dict create]
+foreach fill [$block getInsts] {
+  if {[[$fill getMaster] getType] eq "CORE_SPACER"} {
+    lassign [center $fill] fx fy
+    dict lappend fill_bins [list [expr {$fx / $window}] [expr {$fy / $row_height}]] $fill
+  }
+}
+foreach inst $new_cells {
+  lassign $position($inst) x y
+  set x [expr {int($x)}]
+  set y [expr {int($y)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set column [expr {$x / $window}]
+  set row [expr {$y / $row_height}]
+  foreach bin_x [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+    foreach bin_y [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      set key [list $bin_x $bin_y]
+      if {[dict exists $fill_bins $key]} {
+        foreach fill [dict get $fill_bins $key] {
+          odb::dbInst_destroy $fill
+          incr removed_fill
+        }
+        dict unset fill_bins $key
+      }
+    }
+  }
+}
+puts "ECO1: $removed_fill fill cells taken out"
+set held {}
+foreach inst [$block getInsts] {
+  if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCK AND SCAN
+# Each new flop takes the nearest leaf of the clk_core tree that still has
+# room, and its scan enable from the nearest flop of that tree. The new
+# flops form one run, each next to the last, that goes into the nearest
+# clk_core chain, ahead of the chain's flop nearest to the first of them.
+set leaves {}
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {[is_new $inst] || ![string match "SDFH*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {[string match "clknet_leaf_*" [$clock getName]] && [::scan_common::clock_root [$inst findITerm CLK]] eq "clk_core"} {
+    lappend core_flops $inst
+    dict set leaves [$clock getName] $clock
+  }
+}
+proc nearest {inst candidates} {
+  return [nearest_to [center $inst] $candidates]
+}
+proc nearest_to {point candidates} {
+  lassign $point x y
+  set best ""
+  set best_distance 1e18
+  foreach candidate $candidates {
+    lassign [center $candidate] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set leaf_drivers {}
+dict for {name net} $leaves {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaf_drivers [$iterm getInst]
+    }
+  }
+}
+set added_sinks [dict create]
+foreach flop $clock_flops {
+  set candidates [lmap driver $leaf_drivers {
+    set net [pin_net $driver Y]
+    if {[dict exists $added_sinks [$net getName]] && [dict get $added_sinks [$net getName]] >= 3} {
+      continue
+    }
+    set driver
+  }]
+  set net [pin_net [nearest $flop $candidates] Y]
+  [$flop findITerm CLK] connect $net
+  dict incr added_sinks [$net getName]
+  dict set touched [$net getName] $net
+  set se [pin_net [nearest $flop $core_flops] SE]
+  [$flop findITerm SE] connect $se
+  dict set touched [$se getName] $se
+  puts "ECO1: [$flop getName] on [$net getName]"
+}
+
+set entry [nearest [lindex $clock_flops 0] $core_flops]
+set chain_in [pin_net $entry SI]
+[$entry findITerm SI] disconnect
+set previous $chain_in
+set run {}
+set left $clock_flops
+set here [center [lindex [lmap iterm [$chain_in getITerms] {
+  if {[$iterm isOutputSignal]} {$iterm getInst} else {continue}
+}] 0]]
+while {[llength $left] > 0} {
+  set next [nearest_to $here $left]
+  lappend run $next
+  set left [lsearch -all -inline -not -exact $left $next]
+  set here [center $next]
+}
+foreach flop $run {
+  [$flop findITerm SI] connect $previous
+  dict set touched [$previous getName] $previous
+  set previous [pin_net $flop QN]
+}
+[$entry findITerm SI] connect $previous
+lappend changed_pins [$entry findITerm SI]
+puts "ECO1: [llength $run] flops inserted ahead of [$entry getName]"
+
+# RESETS
+# The reset pins of the new cells are joined only now, each to the copy of
+# its synchronized reset whose driver is nearest, so that no long wire is
+# added to the reset trees.
+foreach {placeholder root} [list \
+    eco1_core_reset [pin_net [$block findInst u_core_reset.u_bypass] Y] \
+    eco1_hclk_reset [pin_net [$block findInst u_hclk_reset.u_bypass] Y]] {
+  set copies [true_copies $root]
+  set net [$block findNet $placeholder]
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getInst]] x y
+    set best_distance 1e18
+    foreach {copy cx cy} $copies {
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set touched [$best getName] $best
+  }
+  dict unset touched $placeholder
+  odb::dbNet_destroy $net
+  puts "ECO1: $placeholder joined to [llength $copies] copies' nearest"
+}
+
+# Ends whose paths the ECO changed: every input of the new flops, and the
+# D and scan pins that it moved to new nets.
+set hold_pins {}
+foreach flop $clock_flops {
+  foreach pin {D SI} {
+    lappend hold_pins [$flop findITerm $pin]
+  }
+}
+foreach iterm $changed_pins {
+  lappend hold_pins $iterm
+}
+
+# Every input of a new cell must have a driver. A net created by mistake
+# would float.
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driven [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driven 1
+        }
+      }
+    }
+    if {!$driven} {
+      error "ECO1: [$inst getName]/[[$iterm getMTerm] getName] has no driver"
+    }
+  }
+}
+
+
+# ROUTING
+# Every net that gained or lost a pin loses its wires and is routed again
+# from the incremental global routes, so the rest of the routing stays.
+proc reroute {nets} {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+}
+
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco1.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco1.spef
+  }
+}
+
+check_placement -verbose
+reroute $touched
+extract
+set misses [report_state routed]
+foreach corner $::env(CORNERS) {
+  report_checks -corner $corner -path_delay min -group_path_count 10 -format end
+  report_checks -corner $corner -path_delay max -group_path_count 5 -format end
+}
+
+# REPAIR
+# Setup and the electrical limits are repaired only where they miss, and
+# hold only on the new paths. Repairs add buffers and resize cells, and
+# those are legalized and routed as in the first round.
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] [[$inst getMaster] getName]
+}
+set padded {}
+foreach iterm $hold_pins {
+  if {[get_property [sta::db_to_sta_pin $iterm] slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+    lappend padded $iterm
+  }
+}
+if {$misses > 0 || [eco1_worst_slack max] < 0 || [eco1_worst_slack min] < 0 || [llength $padded] > 0} {
+  global_route -start_incremental
+  if {$misses > 0} {
+    repair_design
+  }
+  if {[eco1_worst_slack max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+  }
+
+  # Only paths into the new flops and into the changed pins are new, so a
+  # hold miss can only end there. Each such pin under the flow's hold
+  # margin gets buffers ahead of it until it meets the margin, as the
+  # released repair aimed. Released ends under the margin stay as they are.
+  foreach iterm $padded {
+    set pin [sta::db_to_sta_pin $iterm]
+    for {set count 0} {$count < 4 && [get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {incr count} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco1_hold -net_name eco1_hold
+    }
+    puts [format "ECO1 hold: %s/%s padded with %d buffers, %.1f ps" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $count [get_property $pin slack_min]]
+  }
+  set repaired [dict create]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set repaired [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "ECO1: repair changed [llength $changed] cells"
+  set changed [lsort $changed]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact -sorted $changed [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  reroute $repaired
+  set touched [dict merge $touched $repaired]
+  extract
+  set misses [report_state repaired]
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# REPORT
+set added {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {![dict exists $start_cells $name]} {
+    lappend added $name
+  } elseif {[dict get $start_cells $name] ne [$inst getLocation]} {
+    lappend moved $name
+  }
+}
+set removed 0
+dict for {name location} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" && ![string match "FILLER_*" $name]} {
+    incr removed
+  }
+}
+set file [open $::env(REPORTS_DIR)/eco1.rpt w]
+puts $file [format "setup before %.1f ps, after %.1f ps" $start_setup [eco1_worst_slack max]]
+puts $file [format "hold before %.1f ps, after %.1f ps" $start_hold [eco1_worst_slack min]]
+puts $file "cells added [llength $added]"
+puts $file "cells removed $removed"
+puts $file "cells moved [llength $moved]"
+puts $file "nets rerouted [dict size $touched]"
+puts $file "fill cells taken out $removed_fill"
+foreach name [lsort $added] {
+  set inst [$block findInst $name]
+  puts $file "  $name [[$inst getMaster] getName] [$inst getLocation]"
+}
+close $file
+puts "ECO1: [llength $added] cells added, $removed removed, [llength $moved] moved, [dict size $touched] nets rerouted"
+if {$misses > 0 || [eco1_worst_slack max] < 0 || [eco1_worst_slack min] < 0 || [llength $moved] > 0 || $removed > 0} {
+  puts [format "ECO1 MISS: %d limit pins, setup %.1f ps, hold %.1f ps, %d cells moved, %d removed" \
+    $misses [eco1_worst_slack max] [eco1_worst_slack min] [llength $moved] $removed]
+  exit 1
+}
