@@ -591,10 +591,11 @@ if {$misses > 0 || [eco1_worst_slack max] < 0 || [eco1_worst_slack min] < 0 || [
   # hold miss can only end there. Each such pin under the flow's hold
   # margin gets buffers ahead of it until it meets the margin, as the
   # released repair aimed. Released ends under the margin stay as they are.
+  # The buffers are named as the flow names its hold buffers.
   foreach iterm $padded {
     set pin [sta::db_to_sta_pin $iterm]
     for {set count 0} {$count < 4 && [get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {incr count} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco1_hold -net_name eco1_hold
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name hold_eco1 -net_name hold_eco1
     }
     puts [format "ECO1 hold: %s/%s padded with %d buffers, %.1f ps" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] $count [get_property $pin slack_min]]
