@@ -385,9 +385,29 @@ foreach inst $held {
 
 # CLOCK AND SCAN
 # Each new flop takes the nearest leaf of the clk_core tree that still has
-# room, and its scan enable from the nearest flop of that tree. The new
-# flops form one run, each next to the last, that goes into the nearest
-# clk_core chain, ahead of the chain's flop nearest to the first of them.
+# room and that no clock gate drives, and its scan enable from the nearest
+# flop of that tree. The new flops form one run, each next to the last, that
+# goes into the nearest clk_core chain, ahead of the chain's flop nearest to
+# the first of them.
+proc ungated {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [pin_net $driver A]
+  }
+  return 0
+}
+
 set leaves {}
 set core_flops {}
 foreach inst [$block getInsts] {
@@ -397,9 +417,12 @@ foreach inst [$block getInsts] {
   set clock [[$inst findITerm CLK] getNet]
   if {[string match "clknet_leaf_*" [$clock getName]] && [::scan_common::clock_root [$inst findITerm CLK]] eq "clk_core"} {
     lappend core_flops $inst
-    dict set leaves [$clock getName] $clock
+    if {![dict exists $leaves [$clock getName]] && [ungated $clock]} {
+      dict set leaves [$clock getName] $clock
+    }
   }
 }
+puts "ECO1: [dict size $leaves] ungated clk_core leaves"
 proc nearest {inst candidates} {
   return [nearest_to [center $inst] $candidates]
 }
