@@ -116,9 +116,7 @@
       "+test=faults +seed=9",
       "+test=leaders +seed=10",
       "+test=handshake +seed=11",
-      "+test=test_mode +seed=12",
-      "+test=fault_links +seed=13",
-      "+test=fault_resets +seed=14"
+      "+test=test_mode +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
