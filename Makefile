@@ -67,7 +67,7 @@ ci-test:
 	  check-floorplan PARTITION_VIEW_STAGE=place
 
 # ECO 1 in CI: the patches applied to a copy, then its design and testbench
-eco1-function: eco1-sources
+eco1-function: eco1-unit-bench
 	$(SIGNOFF) run signoff/guillemot_cti_eco1.toml --only lock,design,bench
 
 # Every level from a clean checkout to GDS and through the top's ECO stage,
@@ -105,7 +105,7 @@ signoff: final-top final-partition
 	    || { echo "The bump array does not match $$def: run make bumps"; status=1; }; \
 	done; \
 	$(MAKE) check-routed || status=1; \
-	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-checks eco1-unit-bench || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --release $(SIGNOFF_FLAGS) || status=1; \
 	done; \

@@ -45,13 +45,26 @@ $(ECO1_SYNTH_DIR)/guillemot_cti.v: $(ECO1_DIR)/synth.sha
 eco1-synth: $(ECO1_SYNTH_DIR)/guillemot_cti.v
 
 # PATCHED TESTBENCH
-# The released testbench's rules, on the patched copy.
+# The released testbench's rules and runs, on the patched copy.
 ECO1_BENCH_SOURCES = $(patsubst tb/%,$(ECO1_DIR)/tb/%,$(BENCH_SOURCES))
 
-.PHONY: eco1-bench
+.PHONY: eco1-bench eco1-unit-bench
 eco1-bench: $(ECO1_DIR)/sources.done
 	$(MAKE) bench BENCH_DESIGN=designs/guillemot_cti_eco1.json BENCH_DIR=$(ECO1_DIR)/bench \
-	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" BENCH_RUNS=tests/cases/eco1_runs.txt
+	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)"
+
+# The register file alone, where the edges of a rise, an access and a reset
+# can be set against each other exactly, which the ports do not allow.
+ECO1_UNIT_DIR = $(ECO1_DIR)/unit_bench
+ECO1_UNIT_SOURCES = $(addprefix $(ECO1_DIR)/,tb/bench_report.sv tb/guillemot_model.sv tb/core_registers_tb.sv \
+  rtl/common/sync_2ff.v rtl/top/event_counter.v rtl/top/core_registers.v)
+
+eco1-unit-bench: $(ECO1_DIR)/sources.done
+	mkdir -p $(ECO1_UNIT_DIR)
+	$(VERILATE) --binary --timing -j $(BENCH_JOBS) $(BENCH_WARNINGS) --top-module core_registers_tb \
+	  -Mdir $(ECO1_UNIT_DIR)/obj -o core_registers_tb $(ECO1_UNIT_SOURCES) > $(ECO1_UNIT_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ECO1_UNIT_DIR)/build.log; exit 1; }
+	$(call run_list,$(ECO1_UNIT_DIR),$(ECO1_UNIT_DIR)/obj/core_registers_tb,tests/cases/eco1_unit_runs.txt)
 
 # LAYOUT
 # A stage on release 1.0's final top, in a flow variant of its own whose
@@ -119,3 +132,14 @@ eco1-checks: eco1-top final-partition
 .PHONY: handoff-eco1
 handoff-eco1: eco1-top final-partition
 	$(MAKE) handoff TOP_FINAL_DIR=$(ECO1_FINAL_DIR)
+
+# PICTURE
+# The ECO's top, drawn into doc/layout/ for the README. The picture is a
+# generated file, committed with this target.
+.PHONY: pictures-eco1
+pictures-eco1: eco1-top
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_DEF=$(ECO1_FINAL_DIR)/guillemot_cti.def PICTURE_RESOLUTION=0.5 \
+	  PICTURE_LEFS=$(PARTITION_VIEWS)/link_partition.lef \
+	  PICTURE_PNG=$(PICTURE_DIR)/top_eco1_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit $(LAYOUT_DIR)/scripts/save_picture.tcl > $(BUILD_DIR)/pictures_eco1.log 2>&1
