@@ -115,3 +115,67 @@ the specification before the RTL was written.
      - high
      - The reader starts an event only after step 55 has returned ``word_valid`` from all four partitions; an event with a lost step is dropped. About four cycles are added to the latency budget, which stays within 24.
      - Bench case: ``rx_rst_n_1`` with steps 54 and 55 pending (R10).
+
+Review of ECO 1
+---------------
+
+The link fault record of release 1.1 was reviewed before its RTL patch was
+written, by a reader who had the requirements, the specification and the
+change, and who worked each case against the released RTL. Finding E3 was
+also simulated on the released RTL. The fixes went into the interface note
+(Link fault record, AHB-Lite slave) and the specification (ECO 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The plan decoded words 0x11, 0x0E and 0x0F without saying that a local access must be in progress. Partition registers at 0x1044, 0x1038 and 0x103C + 0x100p have the same word numbers, and ``read_data`` holds through its D pin, so a decode by index alone would OR FAULT_LINKS into partition reads, let partition writes clear it, and change ``read_data`` while the hclk side takes it.
+     - high
+     - Every new decode is ANDed with ``pending`` and ``address[8]`` low, and clears and writes with ``write``, as the released local write is. The note states that partition registers never touch FAULT_LINKS or IRQ_STATUS, and that a read value holds until the slave has taken it.
+     - Run ``fault_links``: writes to 0x1044, 0x1038 and 0x103C of every partition leave FAULT_LINKS, IRQ_STATUS and IRQ_ENABLE as they were, and FAULT_LINKS reads at one edge either side of a rise return the value before their edge. Equivalence of the ECO netlist with the patched RTL (sign-off ``equiv``).
+   * - E2
+     - Software that reads FAULT_LINKS before clearing LINK_FAULT loses a link that rises between the read and the IRQ_STATUS write: its bit is set but no interrupt reports it, and later rises of that link change nothing.
+     - medium
+     - The note gives the order: write 0x10 to IRQ_STATUS, read FAULT_LINKS, write the value back. It says that this order can give an interrupt with no new bit.
+     - Run ``fault_links``: the documented order, with a partial clear in between, checked against the model of the register rules.
+   * - E3
+     - A core reset shorter than two hclk cycles can end before CORE_IN_RESET rises. An access already under way is then performed by the core after the reset and still ends with ERROR. A clearing write of FAULT_LINKS can so take effect while the bus reports an error. This is release 1.0's behaviour for every core register.
+     - medium
+     - Stated in the AHB-Lite rules and the link fault record. The RTL is not changed, because the ECO keeps release 1.0's logic, and it is listed under the specification's known weaknesses.
+     - Not in the testbench: the reviewer's simulation of the released RTL only.
+   * - E4
+     - The exact-edge cases (a rise at the edge of a clearing write) cannot be aimed or judged from the ports, because the perform edge and the fault edge were not given.
+     - medium
+     - The note gives the perform edge (the 4th or 5th ``clk_core`` edge after the ``hclk`` edge that raises the request) and a rise 4 or 5 core edges after the fault edge. The coincidence is arranged by observing the core side of the handshake, and judged at the AHB port.
+     - Run ``fault_links``: clearing writes of FAULT_LINKS, writes of IRQ_STATUS bit 4 and reads of FAULT_LINKS placed at the set edge and one edge either side, each offset hit.
+   * - E5
+     - A link whose rx reset is asserted can still set its bit: a fault set at the last ``rx_clk`` edge before the reset, and, with ``rx_clk`` stopped, a held fault that rises again after every core reset.
+     - low
+     - The note restricts "no rise" to faults that the receiver would set after the reset and states both exceptions.
+     - Run ``fault_resets``: faults sent to quad 1 during its rx reset set no bit, the rx reset asserted just before and just after the edge that sets a fault, and ``rx_clk_3`` stopped with a held fault across a core reset.
+   * - E6
+     - "A hclk reset alone changes neither FAULT_LINKS nor IRQ_STATUS" is false for a clearing write in flight when ``hresetn`` falls, which the core completes.
+     - low
+     - The note adds the exception.
+     - Run ``fault_resets``: an hclk reset that cuts a clearing write, which the core still completes.
+   * - E7
+     - The rules table gave LINK_FAULT per link and left its value open for a rise on a set bit at the edge of a write of 1 to IRQ_STATUS bit 4.
+     - low
+     - LINK_FAULT has a table of its own.
+     - Equivalence of the ECO netlist with the patched RTL (sign-off ``equiv`` and ``rtl``).
+   * - E8
+     - CONTROL.ENABLE cleared while the controller runs lets every aligned link overflow and fault, so FAULT_LINKS reads 0xFFFF and can no longer tell a disable from a link fault.
+     - low
+     - The note states it, and tells software to mask IRQ_ENABLE bit 4 around a disable and clear FAULT_LINKS after enabling again.
+     - Run ``fault_links``: CONTROL.ENABLE cleared in mid-traffic gives 0xFFFF with ``irq`` masked, and the bits are cleared after enabling again.
+   * - E9
+     - The rise logic sits behind the controller's copy, whose D pin the partitions' ``link_status`` reaches over a long wire, and its slack was not shown.
+     - low
+     - A first layout took the rise from the copy's D pin and missed setup by 132 ps on that path. The rise now comes from the copy and a second register one cycle behind it, both flops of the top, so a FAULT_LINKS bit is set one edge later. The run record gives the slack of the new paths.
+     - Runs ``eco1_layout_d_pin`` and ``eco1_layout`` (``runs/eco1.rst``).

@@ -521,6 +521,16 @@ Ring read port and software
   ``ring_ready`` may be held low for any time. The block then skips whole
   events, ``ring_crossing`` shows the gap and SKIP_COUNT counts it.
 - IRQ_STATUS bits are cleared by writing ones, and ``irq`` is a level.
+- From release 1.1, FAULT_LINKS (0x0044) keeps a bit for each link whose
+  FAULT flag has risen since software last cleared it, because a
+  realignment clears the FAULT flag itself within microseconds. A new bit
+  raises IRQ_STATUS bit 4 (LINK_FAULT), enabled by IRQ_ENABLE bit 4. To miss
+  no link, the handler writes 0x10 to IRQ_STATUS, then reads FAULT_LINKS and
+  writes the value read back; the interface note gives the reason and the
+  rules edge by edge. Release 1.0 answers 0x0044 with ERROR.
+- Clearing CONTROL.ENABLE while the block runs makes every aligned link
+  overflow and fault, so FAULT_LINKS then reads 0xFFFF. Mask IRQ_ENABLE bit 4
+  around a disable and clear FAULT_LINKS after enabling again.
 - Link registers are copies refreshed every 24 to 27 core cycles. STALE marks
   a copy that could not be refreshed, for example while its quad is in
   reset.

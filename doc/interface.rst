@@ -604,8 +604,11 @@ the partition shows it in ``link_status``. The copy is loaded at every
 ``clk_core`` edges after the ``rx_clk`` edge that sets the receiver's fault
 (5 when that edge falls in the capture window of the first synchronizer
 stage; either count is correct), and falls the same way after a realignment
-clears the receiver's fault. Below, a rise of link g at edge n means that the
-copy of link g was 0 before edge n and is 1 after it.
+clears the receiver's fault. A second register follows the copy one cycle
+behind. Below, a rise of link g at edge n means that, before edge n, the copy
+of link g is 1 and the second register 0: the copy rose at the edge before.
+A FAULT_LINKS bit is so set 5 or 6 ``clk_core`` edges after the ``rx_clk``
+edge that sets the receiver's fault.
 
 The core performs a register access at one ``clk_core`` edge, the perform edge:
 the 4th after the ``hclk`` edge at which the slave raises its request (the 5th
@@ -684,15 +687,16 @@ Special cases:
   neither the receiver's fault nor its cause; only a realignment or the
   quad's rx reset does. The partition's status synchronizer and the
   controller's copy are held at 0 in the reset, so a fault that is still high
-  at the receiver rises again at the fourth ``clk_core`` edge after the reset
-  ends for the logic, and sets its bit and LINK_FAULT as any rise. The
+  at the receiver makes the copy rise at the fourth ``clk_core`` edge after
+  the reset ends for the logic, and sets its bit and LINK_FAULT at the fifth,
+  as any rise. The
   realignment that follows every core reset then clears it.
 - A fault while its quad's rx reset is asserted. The rx reset clears the
   receivers' fault flags at the next ``rx_clk`` edge, and the copies fall 4 or
   5 core edges later, so a fault that the receiver would set after the reset
   is asserted gives no rise. Two cases still set a bit. A fault set at the
-  last ``rx_clk`` edge before the reset reaches the receiver rises about four
-  core edges later, while ``rx_reset`` is already shown. With ``rx_clk``
+  last ``rx_clk`` edge before the reset reaches the receiver sets its bit
+  about five core edges later, while ``rx_reset`` is already shown. With ``rx_clk``
   stopped, a fault flag that was high holds its value, since the receiver's
   reset is synchronous. Every core reset then gives it a new rise after the
   reset, and no realignment can clear it until the quad's clock runs again.

@@ -462,8 +462,9 @@ is kept as patches in ``eco/``, and the build applies them to a copy.
 
 RTL change:
 
-- ``align_controller`` brings out each link's rise, the partition's FAULT bit
-  as it enters the registered copy, ANDed with the inverted copy.
+- ``align_controller`` keeps a second register behind each link's registered
+  fault copy and brings out each link's rise, the copy ANDed with the
+  inverted second register.
 - ``core_registers`` holds FAULT_LINKS (16 flops), IRQ_STATUS bit 4 and
   IRQ_ENABLE bit 4, decodes word 0x11 for reads and clearing writes, and
   includes bit 4 in the OR that drives ``irq_core``.
@@ -482,8 +483,10 @@ it changes:
 - A read of word 0x11 gave 0 in release 1.0, so each bit of ``read_data`` gets
   its new value ORed in at its D pin, selected by that decode (and by the
   decodes of words 0x0E and 0x0F for bit 4).
-- A rise is taken from the D pin and QN of the controller's copy, so a
-  FAULT_LINKS bit is set at the same edge as the copy rises.
+- A rise is taken from the controller's copy and the new register behind it,
+  both flops of the top. The copy's own D pin would be quicker by a cycle, but
+  the partitions' ``link_status`` reaches it over long wires, and a first
+  layout that took the rise from there missed setup by 132 ps.
 - ``irq_core`` gets IRQ_STATUS bit 4 AND IRQ_ENABLE bit 4 ORed in, under the
   core reset.
 - In the AHB slave, an address phase to 0x0044 with a 32-bit size went to the
@@ -495,12 +498,13 @@ it changes:
 - Each new cell is placed at the mean of the cells that it connects to, and
   only fill is taken out to make room.
 
-The rise adds a NAND, a NOR, two OR4 levels and an OA21 behind the copy's D
-pin, which the partitions' ``link_status`` reaches over a long wire. The run
-record gives that path's slack.
+The reset inputs of the new cells are joined after placement, each to the
+nearest copy of its synchronized reset, so that the reset trees gain no long
+wire.
 
 Estimate of the cells that the stage adds, made from its gate-level design
-before the stage was first run:
+before the stage was first run, and brought up to date when the rise moved
+behind a register:
 
 .. list-table::
    :header-rows: 1
@@ -508,9 +512,10 @@ before the stage was first run:
    * - Function
      - Flops
      - Gates
-   * - FAULT_LINKS, per bit an inverter, hold, rise, LINK_FAULT term and next state
-     - 16
-     - 80
+   * - FAULT_LINKS and the registers behind the copies, per bit two
+       inverters, hold, rise, LINK_FAULT term and next state (16 bits)
+     - 32
+     - 96
    * - LINK_FAULT set, an OR of 16
      -
      - 5
@@ -526,21 +531,21 @@ before the stage was first run:
    * - AHB decode of 0x0044, state and ``hresp``
      -
      - 18
-   * - Buffers and stronger drivers that repair may add
+   * - Hold buffers on the new scan links and repair buffers
      -
-     - 15
+     - 20
    * - Total
-     - 18
-     - 158
+     - 34
+     - 179
 
-So about 175 cells are added and none removed. About 175 new nets are routed,
+So about 215 cells are added and none removed. About 215 new nets are routed,
 and about 120 existing nets are routed again, because they gain a load or a
 driver: the held address, ``pending``, ``write`` and write data, the copies'
-D and QN nets, the core and hclk resets, the AHB address and control inputs,
-the slave's state, the changed D pins, the clock leaves, the scan enable and
-the scan link that the new flops join. The ECO's sign-off configuration holds
-these as goals: at most 220 cells added, none removed and at most 350 nets
-rerouted.
+QN nets, copies of the core and hclk resets, the AHB address and control
+inputs, the slave's state, the changed D pins, the clock leaves, the scan
+enable and the scan link that the new flops join. The ECO's sign-off
+configuration holds these as goals: at most 250 cells added, none removed
+and at most 400 nets rerouted.
 
 Known weaknesses
 ----------------

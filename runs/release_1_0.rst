@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Commit 8fa1a1b (tag ``v1.0``) was cloned into an empty folder with an empty
+Release 1.0 is commit 8fa1a1b. The repository holds no tag for it, so the
+commit names the release. It was cloned into an empty folder with an empty
 build folder, and ``make signoff SIGNOFF_FLAGS="--record -j 6"`` ran once, with
 four threads for every layout and tool run. It synthesized both levels, laid
 them out to GDS, ran the top's ECO stage, every own check on the final
