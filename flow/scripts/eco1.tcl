@@ -295,9 +295,11 @@ add_cell AND2x2 eco1_ahb_17 "A $hresp_next B eco1_ahb_core_n Y eco1_hresp_next"
 puts "ECO1: [llength $new_cells] cells built, [llength $clock_flops] of them flops"
 
 # PLACEMENT
-# Each new cell starts at the mean of the cells that it connects to, found
-# by a few rounds of averaging, since new cells also hang on each other.
-# High-fanout nets do not pull.
+# Each new cell starts at the mean of the cells that it drives, and of the
+# new cells that drive it, found by a few rounds of averaging. So it goes
+# next to its loads, and the cells that only read released logic stay out
+# of the crowded channels that carry the partitions' buses. High-fanout nets
+# do not pull.
 set new_names [lsort [lmap inst $new_cells {$inst getName}]]
 proc is_new {inst} {
   return [expr {[lsearch -exact -sorted $::new_names [$inst getName]] >= 0}]
@@ -316,9 +318,10 @@ for {set round 0} {$round < 20} {incr round} {
           || [string match "eco1_*_reset" [$net getName]]} {
         continue
       }
+      set drives [$iterm isOutputSignal]
       foreach other [$net getITerms] {
         set peer [$other getInst]
-        if {$peer eq $inst} {
+        if {$peer eq $inst || !($drives || ([is_new $peer] && [$other isOutputSignal]))} {
           continue
         }
         if {[is_new $peer]} {
@@ -385,10 +388,10 @@ foreach inst $held {
 
 # CLOCK AND SCAN
 # Each new flop takes the nearest leaf of the clk_core tree that still has
-# room and that no clock gate drives, and its scan enable from the nearest
-# flop of that tree. The new flops form one run, each next to the last, that
-# goes into the nearest clk_core chain, ahead of the chain's flop nearest to
-# the first of them.
+# room and that no clock gate drives. The new flops form one run, each next
+# to the last, that goes into the nearest clk_core chain, ahead of the
+# chain's flop nearest to the first of them, and take their scan enable from
+# that flop.
 proc ungated {net} {
   for {set depth 0} {$depth < 16} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -448,6 +451,8 @@ dict for {name net} $leaves {
     }
   }
 }
+set entry [nearest [lindex $clock_flops 0] $core_flops]
+set scan_enable [pin_net $entry SE]
 set added_sinks [dict create]
 foreach flop $clock_flops {
   set candidates [lmap driver $leaf_drivers {
@@ -461,13 +466,11 @@ foreach flop $clock_flops {
   [$flop findITerm CLK] connect $net
   dict incr added_sinks [$net getName]
   dict set touched [$net getName] $net
-  set se [pin_net [nearest $flop $core_flops] SE]
-  [$flop findITerm SE] connect $se
-  dict set touched [$se getName] $se
+  [$flop findITerm SE] connect $scan_enable
   puts "ECO1: [$flop getName] on [$net getName]"
 }
+dict set touched [$scan_enable getName] $scan_enable
 
-set entry [nearest [lindex $clock_flops 0] $core_flops]
 set chain_in [pin_net $entry SI]
 [$entry findITerm SI] disconnect
 set previous $chain_in
@@ -492,31 +495,42 @@ lappend changed_pins [$entry findITerm SI]
 puts "ECO1: [llength $run] flops inserted ahead of [$entry getName]"
 
 # RESETS
-# The reset pins of the new cells are joined only now, each to the copy of
-# its synchronized reset whose driver is nearest, so that no long wire is
-# added to the reset trees.
+# The reset pins of the new cells are joined only now, all to the one copy
+# of their synchronized reset whose driver lies nearest to their centre, so
+# that no long wire is added to the reset trees and only one of their nets
+# is routed again.
 foreach {placeholder root} [list \
     eco1_core_reset [pin_net [$block findInst u_core_reset.u_bypass] Y] \
     eco1_hclk_reset [pin_net [$block findInst u_hclk_reset.u_bypass] Y]] {
-  set copies [true_copies $root]
   set net [$block findNet $placeholder]
-  foreach iterm [$net getITerms] {
+  set pins [$net getITerms]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
     lassign [center [$iterm getInst]] x y
-    set best_distance 1e18
-    foreach {copy cx cy} $copies {
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$distance < $best_distance} {
-        set best $copy
-        set best_distance $distance
-      }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set best_distance 1e18
+  set copies [true_copies $root]
+  foreach {copy cx cy} $copies {
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
     }
+  }
+  foreach iterm $pins {
     $iterm disconnect
     $iterm connect $best
-    dict set touched [$best getName] $best
   }
+  dict set touched [$best getName] $best
   dict unset touched $placeholder
   odb::dbNet_destroy $net
-  puts "ECO1: $placeholder joined to [llength $copies] copies' nearest"
+  puts [format "ECO1: %s joined to %s, one of %d copies, %.1f um from the centre of its %d pins" \
+    $placeholder [$best getName] [expr {[llength $copies] / 3}] [expr {$best_distance / double($dbu)}] [llength $pins]]
 }
 
 # Ends whose paths the ECO changed: every input of the new flops, and the
@@ -578,44 +592,23 @@ proc extract {} {
   }
 }
 
-check_placement -verbose
-reroute $touched
-extract
-set misses [report_state routed]
-foreach corner $::env(CORNERS) {
-  report_checks -corner $corner -path_delay min -group_path_count 10 -format end
-  report_checks -corner $corner -path_delay max -group_path_count 5 -format end
+# Only paths into the new flops and into the changed pins are new, so a
+# hold miss can only end there. Each such pin under the flow's hold margin
+# gets buffers ahead of it until it meets the margin, as the released repair
+# aimed. Released ends under the margin stay as they are. The buffers are
+# named as the flow names its hold buffers.
+proc short_pins {} {
+  set short {}
+  foreach iterm $::hold_pins {
+    if {[get_property [sta::db_to_sta_pin $iterm] slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+      lappend short $iterm
+    }
+  }
+  return $short
 }
 
-# REPAIR
-# Setup and the electrical limits are repaired only where they miss, and
-# hold only on the new paths. Repairs add buffers and resize cells, and
-# those are legalized and routed as in the first round.
-set before_repair [dict create]
-foreach inst [$block getInsts] {
-  dict set before_repair [$inst getName] [[$inst getMaster] getName]
-}
-set padded {}
-foreach iterm $hold_pins {
-  if {[get_property [sta::db_to_sta_pin $iterm] slack_min] < $::env(HOLD_SLACK_MARGIN)} {
-    lappend padded $iterm
-  }
-}
-if {$misses > 0 || [eco1_worst_slack max] < 0 || [eco1_worst_slack min] < 0 || [llength $padded] > 0} {
-  global_route -start_incremental
-  if {$misses > 0} {
-    repair_design
-  }
-  if {[eco1_worst_slack max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
-  }
-
-  # Only paths into the new flops and into the changed pins are new, so a
-  # hold miss can only end there. Each such pin under the flow's hold
-  # margin gets buffers ahead of it until it meets the margin, as the
-  # released repair aimed. Released ends under the margin stay as they are.
-  # The buffers are named as the flow names its hold buffers.
-  foreach iterm $padded {
+proc pad_hold {iterms} {
+  foreach iterm $iterms {
     set pin [sta::db_to_sta_pin $iterm]
     for {set count 0} {$count < 4 && [get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {incr count} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name hold_eco1 -net_name hold_eco1
@@ -623,24 +616,36 @@ if {$misses > 0 || [eco1_worst_slack max] < 0 || [eco1_worst_slack min] < 0 || [
     puts [format "ECO1 hold: %s/%s padded with %d buffers, %.1f ps" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] $count [get_property $pin slack_min]]
   }
-  set repaired [dict create]
+}
+
+# Cells that are new or changed since a snapshot of the masters are
+# legalized with every other cell locked, and their nets are returned.
+proc masters {} {
+  set snapshot [dict create]
+  foreach inst [$::block getInsts] {
+    dict set snapshot [$inst getName] [[$inst getMaster] getName]
+  }
+  return $snapshot
+}
+
+proc legalize_changed {snapshot} {
   set changed {}
-  foreach inst [$block getInsts] {
+  set nets [dict create]
+  foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [[$inst getMaster] getName]} {
       lappend changed $name
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set repaired [$net getName] $net
+          dict set nets [$net getName] $net
         }
       }
     }
   }
-  puts "ECO1: repair changed [llength $changed] cells"
   set changed [lsort $changed]
   set held {}
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     if {[lsearch -exact -sorted $changed [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
@@ -651,6 +656,42 @@ if {$misses > 0 || [eco1_worst_slack max] < 0 || [eco1_worst_slack min] < 0 || [
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  puts "ECO1: [llength $changed] cells changed and legalized"
+  return $nets
+}
+
+# A first padding on the global routes, so that detailed routing runs once
+# when it suffices.
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+set snapshot [masters]
+global_route -start_incremental
+pad_hold [short_pins]
+set touched [dict merge $touched [legalize_changed $snapshot]]
+reroute $touched
+extract
+set misses [report_state routed]
+foreach corner $::env(CORNERS) {
+  report_checks -corner $corner -path_delay min -group_path_count 10 -format end
+  report_checks -corner $corner -path_delay max -group_path_count 5 -format end
+}
+
+# REPAIR
+# A second round only where the extracted routes still miss: setup and the
+# electrical limits anywhere, hold on the new paths.
+set padded [short_pins]
+if {$misses > 0 || [eco1_worst_slack max] < 0 || [eco1_worst_slack min] < 0 || [llength $padded] > 0} {
+  set snapshot [masters]
+  global_route -start_incremental
+  if {$misses > 0} {
+    repair_design
+  }
+  if {[eco1_worst_slack max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+  }
+  pad_hold $padded
+  set repaired [legalize_changed $snapshot]
   reroute $repaired
   set touched [dict merge $touched $repaired]
   extract
