@@ -86,3 +86,17 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,handoff_damaged_release,79369bc,link_partition,handoff,,,,,,,,make handoff-check-damaged on the release views in the main build: the read-back fails on each of the five cut views (SPEF, SS Liberty, netlist with supply pins, LEF, GDS) and names each
 2026-12-21,views_by_content,7b00ed3,both,eco,,,,,,,,partition views written to a folder of their own and synchronized by content, and the partition's routed DEF standing for its GDS in the top's route inputs: make final-top final-partition rebuilt both levels with the same routed DEFs as release_1_0 (partition equal, top sha256 0c4a3f45), and a second call redid nothing
 2026-12-21,ci_after_release,0e11013,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition place-partition equivalence-partition early check-floorplan all pass; 794 s; exit 0
+2026-12-21,release_1_0_rebuild,ee25008,both,route,,,,,,,,make final-top final-partition in a clean clone of ee25008 with an empty build folder: routed DEF sha256 0c4a3f456012cf6e (top) and 819c319910a7e7f8 (partition) as in release_1_0; both levels to GDS in 11 min at four threads
+2026-12-21,eco1_script_errors,uncommitted,guillemot_cti,eco,,,,,,,,ECO 1 stage trials stopped in the script before any edit: a proc shadowing the timer's worst_slack; escaped register names; a misplaced bracket
+2026-12-21,eco1_floating_taps,uncommitted,guillemot_cti,eco,0.0325,,0.0055,,0,,,ECO 1 stage with 161 cells routed clean but every tap of released logic on a new undriven net (net handles taken for names); the own reset-state check found 14 control outputs unknown after reset; the stage now fails on an undriven input
+2026-12-21,eco1_layout_d_pin,uncommitted,guillemot_cti,eco,-0.1354,,0.0102,,0,,,ECO 1 stage with the rise taken from the D pin of the controller's fault copies: setup -135.4 ps at SS from partition 0's link_status through nine buffers and five new gates; reset pins on one copy missed the layout's 741 ps core_rst_n bound by 23 ps; repair resized 683 cells and did not close; the rise moved behind a second register
+2026-12-21,eco1_hold_every_end,uncommitted,guillemot_cti,eco,0.0315,,0.0102,,0,,,ECO 1 stage with the timer's hold repair at the flow's 10 ps margin: every released end under 10 ps was padded too (713 cells changed, 1696 nets rerouted); restricted to misses it changed 33 cells (213 added, 365 nets) but only with options that OpenROAD lacks; the stage now pads the new ends itself
+2026-12-21,eco1_hold_negative_only,uncommitted,guillemot_cti,eco,0.0325,,0.0017,,0,,,ECO 1 stage padding only new ends with negative hold: FAULT_LINKS bit 1's scan input at +1.7 ps at FF once routed; every new end under the 10 ps margin is now padded
+2026-12-21,eco1_gated_leaf,09b03fc,guillemot_cti_eco1,signoff,,,,,,,,signoff --only equiv on the ECO's top: 4 of 6860 registers' next states differ (fault_last 0 4 5 and fault_links 3 on leaves behind a bank clock gate); the stage now takes only ungated clk_core leaves
+2026-12-21,eco1_layout_ungated,edf6263,guillemot_cti,eco,0.0325,,0.0055,,0,,,ECO 1 stage on ungated leaves: 197 cells added (4 hold buffers), 323 nets with new pins; signoff --only equiv rtl frozen goals: equivalence and frozen pass, nets_rerouted 899 against the goal of 400
+2026-12-21,eco1_layout_one_round,uncommitted,guillemot_cti,eco,0.0325,,0.0055,,0,,,ECO 1 stage with hold padded on global routes so that detailed routing runs once, one scan-enable net and one reset copy for all new pins: 202 cells added, 309 nets with new pins; nets_rerouted 893
+2026-12-21,eco1_layout_next_to_loads,9696c93,guillemot_cti,eco,0.0325,,0.0055,,0,48807,,ECO 1 stage with new cells pulled only toward their loads: 203 cells added (10 hold buffers), 0 moved or removed; the router moves 353 released neighbours instead of 584; nets_rerouted 660
+2026-12-21,eco1_first_nets,uncommitted,guillemot_cti,eco,0.0325,,0.0055,,0,,,ECO 1 stage giving every released net first place in the detailed router: 667 nets changed, no gain; not kept
+2026-12-21,eco1_bench_released,657090d,guillemot_cti,bench,,,,,,,,the patched testbench's new cases on the released RTL: each fails where 0x0044 answers ERROR, as it must; again for the merged faults and resets runs at b6950e9
+2026-12-21,eco1_signoff_record,9696c93,guillemot_cti_eco1,signoff,0.0382,,0.0071,0,0,48807,6670,signoff run guillemot_cti_eco1 --record -j 6 in the main build: 28 passed (equiv and rtl prove all 6860 registers; frozen keeps ports pins pin order outline placement and clock tree; DRC 0; LVS; coverage 99.55/98.66; mutants 90/100; bench 168 112 21); failed levels (no partition run on this GDS in that build, so power 77.76 mW and IR 1.31% leave the partitions out) and goals nets_rerouted 660 of 400
+2026-12-21,partition_release_main,9696c93,link_partition,signoff,0.0784,,0.0085,0,0,,3011,signoff run link_partition --release -j 6 in the main build: SIGNOFF PASS with 29 checks passed at the release bars; mutants 26 of 30 and 18 of 20 with the design's own bench alone; record within 2%
