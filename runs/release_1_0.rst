@@ -28,6 +28,20 @@ run ``top_closure`` in the main build folder. The routed top's DEF has the
 same sha256 as in that run (0c4a3f45), and so has the partition's as in run
 ``release_signoff``.
 
+The release is rebuilt from its scripts, which later commits leave as they
+are. ``make final-top final-partition`` in a clean clone of ee25008 with an
+empty build folder (run ``release_1_0_rebuild``) gave these routed DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routed DEF, sha256
+   * - ``guillemot_cti``
+     - 0c4a3f456012cf6e77b42a8d228ddd86f0522bc70e0833894805e33edb62739a
+   * - ``link_partition``
+     - 819c319910a7e7f88eb79938085e594c3a4dd89a8530c00312f01638baec19e2
+
 Sign-off
 --------
 
