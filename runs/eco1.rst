@@ -85,9 +85,21 @@ Nets routed again
 Sign-off counts every net whose wires differ from the start. 203 are new
 and 104 released nets gained or lost a pin, about as the specification
 estimated. The rest are released nets that the detailed router moved to make
-way, mostly within 10 um of the fault copies at the partitions' east edges,
-where the channel carries the partitions' buses. The estimate left those out,
-and the goal of 400 that it set is missed. Three layouts were tried:
+way. The estimate left those out, and the goal of 400 that it set is
+missed.
+
+``scripts/eco_net_changes.py`` compares the start and final DEFs net by net
+and shows where the moved nets lie (run ``release_1_1``, whose DEFs equal
+those of ``eco1_layout_next_to_loads``). 346 of the 353 have a changed wire
+within 2 um of a touched net's new wire, and 303 have their first change in
+the 20 um tiles at x 60 to 80 um, y 240 to 280 um, the mouth of the channel
+that carries the partitions' buses east. Thirteen released nets stand at the
+head of the list, each near 96 to 322 of the moved nets: the outputs of the
+controller's fault copies of links 7 to 15 and of the write-data registers
+of bits 13 to 15, which lie in the channel at x 19 to 57 um and each gained
+one pin on a new cell at x 93 to 99 um, next to the read data. Each such
+branch runs about 40 um east through the channel's mouth, and the router
+moved the buses' wires there to make room. Three layouts were tried:
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +119,11 @@ and the goal of 400 that it set is missed. Three layouts were tried:
        (``eco1_first_nets``, not kept)
      - 667
 
-The item stands in ``signoff/pending``. Holding the released wires fixed while
-only the ECO's nets are routed, as special wires in a scratch session, is not
-built.
+The item stands in ``signoff/pending``. Not tried: placing the record cells
+of links 7 to 15 beside their sources in the channel. Each record bit must
+still reach the read data, so at least nine branches would still cross the
+mouth in place of thirteen. Holding the released wires fixed while only the
+ECO's nets are routed, as special wires in a scratch session, is not built.
 
 Trials that failed
 ------------------
