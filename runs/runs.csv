@@ -82,7 +82,7 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,top_quick,8fa1a1b,guillemot_cti,signoff,0.0367,,0.0071,0,,48604,6644,signoff --only timing,layout on the top_closure layout with the old pending rows in place: every check passes but electrical, which fails only because nothing fails under the two pending rows (removed at 8fa1a1b); slack 42 of 42; IR passes; power 77.7 mW without the partitions (levels not run)
 2026-12-21,ci_release_candidate,4776106,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition place-partition equivalence-partition early check-floorplan all pass; 916 s; exit 0
 2026-12-21,top_grid_dead_line,04b6514,guillemot_cti,eco,,,,,,,,top floorplan to ECO rebuilt in the main build without the second M9 strap call: floorplan DEF sha256 cc13a89d and routed DEF sha256 0c4a3f45 equal to the release build's
-2026-12-21,release_1_0,8fa1a1b,both,signoff,0.0367,,0.0071,0,0,48604,6644,make signoff SIGNOFF_FLAGS="--record -j 6" in a clean clone of v1.0 with an empty build folder: both levels to GDS and the ECO stage (nothing to mend); every own check passes (hold buffers 2.86% and 4.77%; flat func SS +27.9 FF hold +5.5 shift SS +90.7 ps; clk_core insertion 414.4 ps skew across levels 44.6 ps); partition SIGNOFF PASS (28 passed; setup +78.4 hold +8.5 ps); top SIGNOFF PASS (29 passed; setup +36.7 hold +7.1 ps; power 145.65 mW; IR 1.77%); make handoff builds and reads back every view; 81.5 min; runs/signoff.csv recorded
+2026-12-21,release_1_0,8fa1a1b,both,signoff,0.0367,,0.0071,0,0,48604,6644,make signoff SIGNOFF_FLAGS="--record -j 6" in a clean clone of release 1.0 with an empty build folder: both levels to GDS and the ECO stage (nothing to mend); every own check passes (hold buffers 2.86% and 4.77%; flat func SS +27.9 FF hold +5.5 shift SS +90.7 ps; clk_core insertion 414.4 ps skew across levels 44.6 ps); partition SIGNOFF PASS (28 passed; setup +78.4 hold +8.5 ps); top SIGNOFF PASS (29 passed; setup +36.7 hold +7.1 ps; power 145.65 mW; IR 1.77%); make handoff builds and reads back every view; 81.5 min; runs/signoff.csv recorded
 2026-12-21,handoff_damaged_release,79369bc,link_partition,handoff,,,,,,,,make handoff-check-damaged on the release views in the main build: the read-back fails on each of the five cut views (SPEF, SS Liberty, netlist with supply pins, LEF, GDS) and names each
 2026-12-21,views_by_content,7b00ed3,both,eco,,,,,,,,partition views written to a folder of their own and synchronized by content, and the partition's routed DEF standing for its GDS in the top's route inputs: make final-top final-partition rebuilt both levels with the same routed DEFs as release_1_0 (partition equal, top sha256 0c4a3f45), and a second call redid nothing
 2026-12-21,ci_after_release,0e11013,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition place-partition equivalence-partition early check-floorplan all pass; 794 s; exit 0
@@ -100,3 +100,5 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,eco1_bench_released,657090d,guillemot_cti,bench,,,,,,,,the patched testbench's new cases on the released RTL: each fails where 0x0044 answers ERROR, as it must; again for the merged faults and resets runs at b6950e9
 2026-12-21,eco1_signoff_record,9696c93,guillemot_cti_eco1,signoff,0.0382,,0.0071,0,0,48807,6670,signoff run guillemot_cti_eco1 --record -j 6 in the main build: 28 passed (equiv and rtl prove all 6860 registers; frozen keeps ports pins pin order outline placement and clock tree; DRC 0; LVS; coverage 99.55/98.66; mutants 90/100; bench 168 112 21); failed levels (no partition run on this GDS in that build, so power 77.76 mW and IR 1.31% leave the partitions out) and goals nets_rerouted 660 of 400
 2026-12-21,partition_release_main,9696c93,link_partition,signoff,0.0784,,0.0085,0,0,,3011,signoff run link_partition --release -j 6 in the main build: SIGNOFF PASS with 29 checks passed at the release bars; mutants 26 of 30 and 18 of 20 with the design's own bench alone; record within 2%
+2026-12-21,eco1_checks,9696c93,guillemot_cti_eco1,checks,0.0272,,0.0055,,,48807,,make eco1-checks in the main build on the ECO's top: scan shift through 60 chains and 22392 flops, reset state 201 controls none unknown (irq among them), hold buffers 4.76% (crossing 1.89 macro 0.30 scan 2.57; 4052 buffers), clk_core skew 44.5 ps insertion 414.4 ps, rx_clk 57.6 ps 265.8 ps, flat func SS +27.2 FF hold +5.5 shift SS +90.7 ps, SLVT 4.90%, utilization 0.690, channels as released; all pass
+2026-12-21,ci_eco1,d530c93,both,early_signoff,,,,,,,,.ci/run in a fresh clone of release 1.1 with an empty HOME: signoff-function bench-partition eco1-function (patches applied; unit bench; signoff guillemot_cti_eco1 --only lock design bench: 2 passed) place-partition equivalence-partition early check-floorplan all pass; 938 s; exit 0
