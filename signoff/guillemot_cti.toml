@@ -1,6 +1,15 @@
 include = ["signoff/guillemot_cti.limits.toml", "signoff/guillemot_cti.bumps.toml"]
 design = "designs/guillemot_cti.json"
 
+# TOOL TIME-OUTS
+# The mutant check proves each mutant and analyses each survivor under a
+# time-out. In the clean-clone run release_1_1 two of them did not decide
+# at the top (ring_reader.v:55, which ECO 1's run of the same check proved
+# equivalent, and event_crc.v:35, which it set aside as a change that only
+# the clock gate's test pin could make), so both stayed survivors and the
+# check ended at 25 of 30. Twice every time-out gives such a proof room.
+patience = 2
+
 [files]
 synth = "build/guillemot_cti/synth/guillemot_cti.v"
 def = "build/guillemot_cti/final/guillemot_cti.def"
