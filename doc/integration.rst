@@ -10,18 +10,24 @@ and time the block. The interface note gives every port and register, and the
 specification derives the sizes and margins quoted here.
 
 Each figure names the run that gave it. ``runs/runs.csv`` gives each run's
-commit. The figures are those of run ``release_1_0``, which rebuilt both
-levels from a clean checkout of release 1.0 (tag ``v1.0``), signed both off
-and built the hand-off views from the final databases. An estimate is marked
-as one.
+commit. Release 1.1 hands off the partition and ECO 1's top, release 1.0's
+top with the link fault record added (specification, section "ECO 1"). ECO 1
+changes no port, pin, outline or placed cell of the top, so the outline, pin
+and grid figures of release 1.0 (run ``release_1_0``, commit 8fa1a1b) hold
+for it unchanged. Figures that ECO 1 could move were measured again in run
+``release_1_1``, which rebuilt release 1.0 from a clean checkout, ran ECO 1 on
+its top, ran every sign-off and built the hand-off views from the final
+databases. An estimate is marked as one.
 
 Hand-off files
 --------------
 
-``make handoff`` writes every view of both levels into
+``make handoff-eco1`` writes every view of both levels into
 ``build/handoff/link_partition/`` and ``build/handoff/guillemot_cti/``, from
-the final results of each level (``PARTITION_FINAL_DIR`` and
-``TOP_FINAL_DIR``, by default ``build/LEVEL/final/``). It then reads every
+the final results of the partition and of ECO 1's top
+(``build/link_partition/final/`` and ``build/eco1/final/``). ``make handoff``
+does the same for release 1.0's top (``TOP_FINAL_DIR``, by default
+``build/guillemot_cti/final/``). It then reads every
 view back and fails if one is missing, empty or unreadable. The views are
 generated and not committed, and each folder's ``files.txt`` lists them with
 their sizes. In the list below ``LEVEL`` stands for either level.
@@ -205,7 +211,8 @@ Clocks and insertion
 The insertion below is measured from each clock port to the active edge of
 every register clock pin, flat across the top and the four partitions with
 the final parasitics of both levels and the constraints' on-chip derates
-(``scripts/handoff_clock_insertion.tcl``, run ``release_1_0``). The least
+(``scripts/handoff_clock_insertion.tcl``, on the partition and ECO 1's top,
+run ``release_1_1``). The least
 figure is the early arrival and the others the late one. Bank clock pins
 are left out, because they are clocked ahead of their registers on purpose
 (49.1 and 47.2 ps on the placed design, 59.7 and 52.4 ps routed at SS, run
@@ -219,13 +226,13 @@ are left out, because they are clocked ahead of their registers on purpose
      - SS least, mean, most (ps)
      - FF least, mean, most (ps)
    * - ``clk_core``, all levels
-     - 10,916
-     - 314.8, 386.6, 414.4
-     - 171.9, 214.2, 240.8
+     - 10,950
+     - 314.8, 386.7, 414.4
+     - 171.9, 214.3, 240.9
    * - ``clk_core``, top's own registers
-     - 6,732
-     - 317.1, 383.7, 403.8
-     - 171.9, 209.5, 224.0
+     - 6,766
+     - 317.2, 383.8, 403.8
+     - 171.9, 209.6, 224.0
    * - ``clk_core``, partition registers
      - 4,184
      - 314.8, 391.3, 414.4
@@ -236,15 +243,15 @@ are left out, because they are clocked ahead of their registers on purpose
      - 92.9 to 93.2, 117.6 to 118.0, 133.3 to 133.7
    * - ``hclk``
      - 92
-     - 76.2, 92.6, 93.6
-     - 42.6, 52.4, 54.1
+     - 76.3, 92.7, 93.8
+     - 42.7, 52.5, 54.2
 
 The block's ``clk_core`` insertion must stay at most 595 ps, so that the chip
 can balance the cluster finder's clock to it, and it is 414.4 ps at SS. The
 ring port budgets count from the mean clock arrival at the top's own
 registers, and the constraints refer them to the register
 ``u_step_writer.bank_waddr[1]``. The cluster finder's ring registers should
-therefore be clocked about 383.7 ps (SS) and 209.5 ps (FF) after the
+therefore be clocked about 383.8 ps (SS) and 209.6 ps (FF) after the
 ``clk_core`` edge at the block's port. The timing models carry this insertion in
 their arcs, so the chip's tree should treat the block's ``clk_core`` pin as a sink
 with that insertion rather than as a plain leaf.
@@ -393,8 +400,8 @@ bit is one chain.
      - top
      - ``clk_core``
      - 19
-     - 6,730
-     - 355
+     - 6,764
+     - 388
    * - 59
      - top
      - ``hclk``
@@ -403,9 +410,10 @@ bit is one chain.
      - 88
 
 The chain lengths are those of the layout's stitching (Floorplan, section
-"Scan chains"). The scan shift check of run ``release_1_0`` shifted all
-22,358 flops of the 60 chains through the final netlists, the longest chain
-holding 407. The reset synchronizer flops (six at the top, eight in each
+"Scan chains"), with ECO 1's 34 flops in the chain of bit 57 (354 flops in
+release 1.0, 388 now). The scan shift check of run ``release_1_1`` shifted
+all 22,392 flops of the 60 chains through the final netlists of the
+partition and of ECO 1's top, the longest chain holding 407. The reset synchronizer flops (six at the top, eight in each
 partition) are not scanned.
 
 Supply and bump array
@@ -433,8 +441,9 @@ alternate at 17.28 um.
 
 Of the 3% static drop per rail, the partitions take 0.7% and the top 2.3%.
 Sign-off measured 0.21% in the partition and 1.77% (11.1 mV) in the top,
-1.98% in all (run ``release_1_0``). The drop is static, with ideal supplies at
-the feed points.
+1.98% in all, for release 1.0's top and for ECO 1's alike (runs
+``release_1_0`` and ``release_1_1``). The drop is static, with ideal
+supplies at the feed points.
 
 Power
 -----
@@ -454,6 +463,10 @@ Power
      - 145.65 mW at SS
      - 130.68 mW (16 banks 62.73 mW, 4 partitions 67.95 mW)
      - ``release_1_0``
+   * - ECO 1's top, partitions included
+     - 145.71 mW at SS
+     - 130.68 mW, as above
+     - ``release_1_1``
 
 The top's figure counts each partition at the 16.99 mW of its own run. The
 32 macros draw 109.7 mW of the 145.65 mW (75%), and that share is an estimate.
@@ -468,7 +481,7 @@ Hold
 
 Hold was timed at each corner and mode from the final database and the
 extracted parasitics, with propagated clocks and the hand-off copy of each
-mode's constraints (``make handoff``, run ``release_1_0``). The worst
+mode's constraints (``make handoff-eco1``, run ``release_1_1``). The worst
 slack is the same in both modes, because the worst paths are scan and port
 paths, which both modes time alike.
 
@@ -484,16 +497,16 @@ paths, which both modes time alike.
      - +16.5
      - +8.9
    * - ``guillemot_cti``, partitions by their models
-     - +30.5
-     - +14.7
+     - +28.9
+     - +16.8
      - +5.5
 
 These figures come from the flow's extraction; sign-off extracts its own
-parasitics and reads the top's worst hold at FF as +7.1 ps and the
-partition's as +8.5 ps (run ``release_1_0``). The top's models of the banks
+parasitics and reads the worst hold at FF of ECO 1's top as +7.1 ps and the
+partition's as +8.5 ps (run ``release_1_1``). The top's models of the banks
 are typical at every corner, so their paths
 carry twice the standard derate. The hold buffers below are counted by
-``make check-hold-buffers`` on the final DEFs (run ``release_1_0``).
+``make check-hold-buffers`` on the final DEFs (run ``release_1_1``).
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +522,8 @@ carry twice the standard derate. The hold buffers below are counted by
      - 1.64%, 0.44%, 0.76%, 0.02%
      - 8%
    * - ``guillemot_cti``
-     - 4,042
-     - 331.61 um2, 4.77% of cells
+     - 4,052
+     - 332.34 um2, 4.76% of cells
      - 1.89%, 0.30%, 2.57%, 0.00%
      - 10%
 
