@@ -7,7 +7,9 @@ design = "designs/guillemot_cti.json"
 # at the top (ring_reader.v:55, which ECO 1's run of the same check proved
 # equivalent, and event_crc.v:35, which it set aside as a change that only
 # the clock gate's test pin could make), so both stayed survivors and the
-# check ended at 25 of 30. Twice every time-out gives such a proof room.
+# check ended at 25 of 30. Twice every time-out gives such a proof room,
+# and every configuration takes the same factor, so that no mutant verdict
+# hangs on which configuration ran it.
 patience = 2
 
 [files]

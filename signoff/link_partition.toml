@@ -1,6 +1,16 @@
 include = "signoff/link_partition.limits.toml"
 design = "designs/link_partition.json"
 
+# TOOL TIME-OUTS
+# The mutant check proves each mutant and analyses each survivor under a
+# time-out. In the clean-clone run release_1_1 two proofs at the top ran
+# out of time (ring_reader.v:55 and event_crc.v:35), so both stayed
+# survivors and the top's check ended at 25 of 30, one under its bar.
+# Twice every time-out gives such a proof room, and every configuration
+# takes the same factor, so that no mutant verdict hangs on which
+# configuration ran it.
+patience = 2
+
 [files]
 synth = "build/link_partition/synth/link_partition.v"
 def = "build/link_partition/final/link_partition.def"
