@@ -70,13 +70,15 @@ eco1-unit-bench: $(ECO1_DIR)/sources.done
 # A stage on release 1.0's final top, in a flow variant of its own whose
 # final report and GDS merge are the stock ones. The script finds what it
 # changes by query, adds the new cells beside their loads with every start
-# cell held, routes the touched nets again and repairs only what misses. It
-# writes eco1.rpt and fails on a miss or on a start cell moved or removed.
+# cell held, moves a new cell where held wires would touch it, routes the
+# touched nets again in a scratch session that holds every other wire, and
+# repairs only what misses. It writes eco1.rpt and fails on a miss, on a
+# violation left by the router or on a start cell moved or removed.
 ECO1_RESULTS = $(BUILD_DIR)/guillemot_cti/orfs/results/asap7/guillemot_cti/eco1
 ECO1_LOGS    = $(BUILD_DIR)/guillemot_cti/orfs/logs/asap7/guillemot_cti/eco1
 ECO1_REPORTS = $(BUILD_DIR)/guillemot_cti/orfs/reports/asap7/guillemot_cti/eco1
 ECO1_LAYOUT_INPUTS = $(TOP_FINAL_DIR)/guillemot_cti.def $(LAYOUT_DIR)/eco1.mk \
-  $(LAYOUT_DIR)/scripts/eco1.tcl $(LAYOUT_DIR)/scripts/scan_common.tcl
+  $(LAYOUT_DIR)/scripts/eco1.tcl $(LAYOUT_DIR)/scripts/eco1_held_route.tcl $(LAYOUT_DIR)/scripts/scan_common.tcl
 
 $(ECO1_DIR)/layout.sha: $(TOP_FINAL_DIR)/guillemot_cti.def FORCE
 	$(call stamp,$(ECO1_LAYOUT_INPUTS))

@@ -569,18 +569,495 @@ foreach inst $new_cells {
 
 
 # ROUTING
-# Every net that gained or lost a pin loses its wires and is routed again
-# from the incremental global routes, so the rest of the routing stays.
+# Every net that gained or lost a pin loses its wires and is routed again,
+# and every other net keeps its wires. The router moves the wires near a new
+# route to make way, whatever their wire type or dont_touch mark, so it runs
+# in a scratch session (eco1_held_route.tcl) that reads this design as DEF
+# and holds every other net's wires there as special wires, which it takes
+# as fixed metal. Where violations are left that only a held net could make
+# way for, that session releases the held nets that its report names, and
+# they are routed again and counted too. The routed nets' wires are then
+# read from that session's DEF into this database, word by word as the DEF
+# gives them.
+proc def_net_words {file names} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set entries [dict create]
+  set channel [open $file]
+  set in_nets 0
+  set current ""
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "-"} {
+      set current [lindex $words 1]
+      if {![dict exists $wanted $current]} {
+        set current ""
+      }
+    }
+    if {$current ne ""} {
+      dict lappend entries $current {*}$words
+    }
+    if {[lindex $words end] eq ";"} {
+      set current ""
+    }
+  }
+  close $channel
+  return $entries
+}
+
+# Builds a net's wire from the words of its DEF entry: each path on its
+# layer, with the net's non-default rule unless the path is tapered, its
+# points, patches and vias.
+proc encode_wire {net words} {
+  set tech [[ord::get_db] getTech]
+  set ndr [$net getNonDefaultRule]
+  set start [lsearch -exact $words ROUTED]
+  if {$start < 1 || [lindex $words [expr {$start - 1}]] ne "+"} {
+    error "ECO1: [$net getName] has no wire in the held route"
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set i [expr {$start + 1}]
+  set new_path 1
+  set last_x ""
+  set last_y ""
+  while {$i < [llength $words]} {
+    set word [lindex $words $i]
+    if {$new_path} {
+      set layer [$tech findLayer $word]
+      if {$layer eq "NULL"} {
+        error "ECO1: no layer $word in the held route of [$net getName]"
+      }
+      incr i
+      set taper [expr {[lindex $words $i] eq "TAPER"}]
+      if {$taper} {
+        incr i
+      }
+      if {$ndr ne "NULL" && !$taper} {
+        $encoder newPath $layer ROUTED [$ndr getLayerRule $layer]
+      } else {
+        $encoder newPath $layer ROUTED
+      }
+      set new_path 0
+    } elseif {$word eq "("} {
+      set close [lsearch -start $i -exact $words ")"]
+      lassign [lrange $words [expr {$i + 1}] [expr {$close - 1}]] x y extension
+      if {$x eq "*"} {
+        set x $last_x
+      }
+      if {$y eq "*"} {
+        set y $last_y
+      }
+      if {$extension eq ""} {
+        $encoder addPoint $x $y
+      } else {
+        $encoder addPoint $x $y $extension
+      }
+      set last_x $x
+      set last_y $y
+      set i [expr {$close + 1}]
+    } elseif {$word eq "NEW"} {
+      set new_path 1
+      incr i
+    } elseif {$word eq "RECT"} {
+      lassign [lrange $words [expr {$i + 2}] [expr {$i + 5}]] x1 y1 x2 y2
+      $encoder addRect $x1 $y1 $x2 $y2
+      incr i 7
+    } elseif {$word eq ";" || $word eq "+"} {
+      break
+    } else {
+      set via [$tech findVia $word]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } else {
+        set via [$::block findVia $word]
+        if {$via eq "NULL"} {
+          error "ECO1: no via $word in this database for [$net getName]"
+        }
+        $encoder addVia $via
+      }
+      incr i
+    }
+  }
+  $encoder end
+}
+
+# ROOM UNDER THE HELD WIRES
+# A new cell must not sit where held wires would touch it, since they
+# cannot move. Two tests use the held M2 wires, by track: no held M2 wire
+# may come near the M2 shapes of the cell's pins and obstructions (the
+# flops have some), and every M1 pin needs an M2 track over it that no held
+# wire covers near the pin, for the via that reaches it. A cell that fails
+# is moved: the stretch of its row under those wires is blocked, fill is
+# taken out around it, and the cell alone is legalized again with every
+# other cell locked, until every new cell passes. The router's own verdict
+# follows in the held route, and a new cell that it still finds touched or
+# shut in is moved the same way.
+set access_margin 80
+proc held_m2_spans {} {
+  set layer [[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)]
+  set grid [lsort -integer [[$::block findTrackGrid $layer] getGridY]]
+  set ::track_origin [lindex $grid 0]
+  set ::track_step [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  set spans [dict create]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer} {
+          continue
+        }
+      } elseif {[$shape getTechLayer] ne $layer} {
+        continue
+      }
+      set first [expr {int(ceil(double([$shape yMin] - $::track_origin) / $::track_step))}]
+      set last [expr {int(floor(double([$shape yMax] - $::track_origin) / $::track_step))}]
+      for {set track $first} {$track <= $last} {incr track} {
+        dict lappend spans $track [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  return $spans
+}
+
+# Held M2 spans near the box x0 y0 x1 y1: those on tracks from y0 to y1
+# that reach into x0 to x1.
+proc spans_near {spans x0 y0 x1 y1} {
+  set near {}
+  set first [expr {int(ceil(double($y0 - $::track_origin) / $::track_step))}]
+  set last [expr {int(floor(double($y1 - $::track_origin) / $::track_step))}]
+  for {set track $first} {$track <= $last} {incr track} {
+    set covered {}
+    if {[dict exists $spans $track]} {
+      foreach span [dict get $spans $track] {
+        lassign $span a b
+        if {$a < $x1 && $b > $x0} {
+          lappend covered $span
+        }
+      }
+    }
+    lappend near $covered
+  }
+  return $near
+}
+
+# The M2 shapes of a placed cell's pins and obstructions, in place.
+proc m2_boxes {inst} {
+  set master [$inst getMaster]
+  set raw [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend raw {*}[$mpin getGeometry]
+    }
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach shape $raw {
+    set layer [$shape getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ne $::env(MIN_ROUTING_LAYER)} {
+      continue
+    }
+    set x0 [$shape xMin]
+    set x1 [$shape xMax]
+    set y0 [$shape yMin]
+    set y1 [$shape yMax]
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    lappend boxes [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+  return $boxes
+}
+
+# Whether the pins, each {x0 x1 free-tracks}, can each take a free track
+# such that pins closer than the pin spacing take different ones: a small
+# search over the pins from west to east.
+set pin_spacing 60
+proc tracks_fit {pins {chosen {}}} {
+  set index [llength $chosen]
+  if {$index == [llength $pins]} {
+    return 1
+  }
+  lassign [lindex $pins $index] x0 x1 free
+  foreach track $free {
+    set clash 0
+    for {set other 0} {$other < $index} {incr other} {
+      lassign [lindex $pins $other] a b
+      if {[lindex $chosen $other] == $track && $a < $x1 + $::pin_spacing && $b > $x0 - $::pin_spacing} {
+        set clash 1
+        break
+      }
+    }
+    if {!$clash && [tracks_fit $pins [concat $chosen $track]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The new cells that fail either test, each with the x stretch of the held
+# wires at fault.
+proc crowded_cells {cells spans} {
+  set margin $::access_margin
+  set crowded [dict create]
+  foreach inst $cells {
+    set low ""
+    set high ""
+    set touched_m2 0
+    foreach box [m2_boxes $inst] {
+      lassign $box x0 y0 x1 y1
+      foreach covered [spans_near $spans [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+          [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+        foreach span $covered {
+          lassign $span a b
+          set low [expr {$low eq "" ? $a : min($low, $a)}]
+          set high [expr {$high eq "" ? $b : max($high, $b)}]
+          set touched_m2 1
+        }
+      }
+    }
+    # Each pin's free tracks. Pins within the pin spacing of each other
+    # need tracks of their own, since two vias on one track there would
+    # break the line-end rules.
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set first [expr {int(ceil(double([$box yMin] - $::track_origin) / $::track_step))}]
+      set tracks [spans_near $spans [expr {[$box xMin] - $margin}] [$box yMin] \
+        [expr {[$box xMax] + $margin}] [$box yMax]]
+      set free {}
+      set index $first
+      foreach covered $tracks {
+        if {[llength $covered] == 0} {
+          lappend free $index
+        } else {
+          foreach span $covered {
+            lassign $span a b
+            set low [expr {$low eq "" ? $a : min($low, $a)}]
+            set high [expr {$high eq "" ? $b : max($high, $b)}]
+          }
+        }
+        incr index
+      }
+      lappend pins [list [$box xMin] [$box xMax] $free]
+    }
+    set shut [expr {![tracks_fit [lsort -integer -index 0 $pins]]}]
+    if {!$shut && !$touched_m2} {
+      set low ""
+    } elseif {$low eq ""} {
+      set box [$inst getBBox]
+      set low [$box xMin]
+      set high [$box xMax]
+    }
+    if {$low ne ""} {
+      dict set crowded [$inst getName] [list $low $high]
+    }
+  }
+  return $crowded
+}
+
+# Blocks each given stretch of its cell's row, takes the fill out within
+# 6 um and 6 rows of the cell, and legalizes those cells with every other
+# cell locked. The blockages stay until the held route is done.
+set access_blockages {}
+proc move_cells {crowded} {
+  set names [lsort [dict keys $crowded]]
+  dict for {name span} $crowded {
+    set inst [$::block findInst $name]
+    set box [$inst getBBox]
+    lassign $span low high
+    lappend ::access_blockages [odb::dbBlockage_create $::block [expr {min($low, [$box xMin])}] \
+      [$box yMin] [expr {max($high, [$box xMax])}] [$box yMax]]
+    lassign [center $inst] x y
+    set column [expr {$x / $::window}]
+    set row [expr {$y / $::row_height}]
+    for {set bin_x [expr {$column - 2}]} {$bin_x <= $column + 2} {incr bin_x} {
+      for {set bin_y [expr {$row - 6}]} {$bin_y <= $row + 6} {incr bin_y} {
+        set key [list $bin_x $bin_y]
+        if {[dict exists $::fill_bins $key]} {
+          foreach fill [dict get $::fill_bins $key] {
+            odb::dbInst_destroy $fill
+            incr ::removed_fill
+          }
+          dict unset ::fill_bins $key
+        }
+      }
+    }
+  }
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact -sorted $names [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $names {
+    lassign [center [$::block findInst $name]] x y
+    puts [format "ECO1 room: %s moved to (%.2f, %.2f) um" $name [expr {$x / double($::dbu)}] \
+      [expr {$y / double($::dbu)}]]
+  }
+}
+
+proc added_cells {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc make_room {} {
+  set spans [held_m2_spans]
+  for {set round 1} {$round <= 12} {incr round} {
+    set crowded [crowded_cells [added_cells] $spans]
+    puts "ECO1 room round $round: [dict size $crowded] new cells touched or shut in by held M2 wires"
+    if {[dict size $crowded] == 0} {
+      return
+    }
+    move_cells $crowded
+  }
+  error "ECO1: new cells still touched or shut in by held M2 wires after 12 rounds"
+}
+
+set held_rounds 0
 proc reroute {nets} {
+  incr ::held_rounds
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+  make_room
+  for {set attempt 1} {1} {incr attempt} {
+    set stem $::env(RESULTS_DIR)/6_0_eco1_held_$::held_rounds
+    write_def $stem.def
+    set file [open $stem.nets w]
+    puts $file [join [lsort [dict keys $nets]] "\n"]
+    close $file
+    set ::env(ECO1_HELD_DEF) $stem.def
+    set ::env(ECO1_HELD_NETS) $stem.nets
+    set ::env(ECO1_HELD_OUT) ${stem}_routed.def
+    set ::env(ECO1_HELD_DRC) $::env(REPORTS_DIR)/eco1_held_$::held_rounds.drc.rpt
+    set ::env(ECO1_HELD_RELEASED) $stem.released
+    file delete $stem.released
+    set log $::env(LOG_DIR)/6_0_eco1_held_${::held_rounds}_$attempt.log
+    set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+      $::env(LAYOUT_DIR)/scripts/eco1_held_route.tcl > $log 2>@1} message]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    foreach line [split $text "\n"] {
+      if {[string match "ECO1*" $line]} {
+        puts $line
+      }
+    }
+    set violations -1
+    if {[file exists $::env(ECO1_HELD_DRC)]} {
+      set file [open $::env(ECO1_HELD_DRC)]
+      set report [read $file]
+      close $file
+      set violations [regexp -all -line {^\s*violation type} $report]
+    }
+    puts "ECO1 held route $::held_rounds attempt $attempt: [expr {$failed ? "stopped" : "ended"}], $violations violations left"
+    if {!$failed && $violations == 0} {
+      break
+    }
+    # New cells that the router found shut in, or touched by a held wire,
+    # are moved.
+    set shut [dict create]
+    if {$violations < 0} {
+      set report ""
+    }
+    set names [concat [regexp -all -inline {No access point for \S+/} $text] \
+      [regexp -all -inline {inst:\S+} $report]]
+    foreach name $names {
+      regexp {^(?:No access point for |inst:)(\S+?)/?$} $name -> name
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL" || [dict exists $::start_cells $name]} {
+        continue
+      }
+      set box [$inst getBBox]
+      dict set shut $name [list [expr {[$box xMin] - 2 * $::dbu}] [expr {[$box xMax] + 2 * $::dbu}]]
+    }
+    if {[dict size $shut] == 0 || $attempt >= 3} {
+      if {$failed} {
+        error "ECO1: the held route stopped ($message); see $log"
+      }
+      break
+    }
+    puts "ECO1 held route $::held_rounds attempt $attempt: the router found [dict size $shut] new cells shut in or touched"
+    move_cells $shut
+  }
+  foreach blockage $::access_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  set ::access_blockages {}
+  # Held nets that the held route released at its violations are routed
+  # again too.
+  set file [open $stem.released]
+  set released [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $released {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO1: the held route released $name, which this database does not have"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set nets $name $net
+    dict set ::touched $name $net
+  }
+  puts "ECO1 held route $::held_rounds: [llength $released] held nets released at its violations"
+  set entries [def_net_words ${stem}_routed.def [dict keys $nets]]
+  dict for {name net} $nets {
+    if {![dict exists $entries $name]} {
+      error "ECO1: $name is not in the held route's DEF"
+    }
+    encode_wire $net [dict get $entries $name]
+  }
+  puts "ECO1 held route $::held_rounds: [dict size $nets] nets routed, every other wire held"
+  if {$violations != 0} {
+    puts "ECO1 MISS: the held route left $violations violations ($::env(ECO1_HELD_DRC))"
+    exit 1
+  }
 }
 
 proc extract {} {
@@ -703,6 +1180,64 @@ check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
+# READING THE ROUTE
+# The router's own check and the antenna and wiring checks on the whole
+# database as saved, the layers and lengths of the longest nets routed
+# again, and the slack of every end that the ECO made or moved.
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+set file [open $::env(REPORTS_DIR)/eco1_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+set antennas [check_antennas]
+set faults [check_wiring]
+puts "ECO1 route check: $violations router violations, $antennas antenna violations, $faults wiring faults"
+
+proc layer_lengths {net} {
+  set lengths [dict create]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      dict incr lengths [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+    }
+  }
+  return $lengths
+}
+set long_nets {}
+dict for {name net} $touched {
+  set length 0
+  set lengths [layer_lengths $net]
+  dict for {layer value} $lengths {
+    incr length $value
+  }
+  lappend long_nets [list $name $length $lengths]
+}
+set long_nets [lsort -integer -decreasing -index 1 $long_nets]
+foreach entry [lrange $long_nets 0 19] {
+  lassign $entry name length lengths
+  set by_layer [join [lmap {layer value} [lsort -stride 2 $lengths] {
+    format "%s %.1f" $layer [expr {$value / double($dbu)}]
+  }] ", "]
+  puts [format "ECO1 long net %s: %.1f um (%s)" $name [expr {$length / double($dbu)}] $by_layer]
+}
+
+set end_lines {}
+set worst_end_setup 1e9
+set worst_end_hold 1e9
+foreach iterm $hold_pins {
+  set pin [sta::db_to_sta_pin $iterm]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  set worst_end_setup [expr {min($worst_end_setup, $setup)}]
+  set worst_end_hold [expr {min($worst_end_hold, $hold)}]
+  lappend end_lines [format "  %s/%s setup %.1f ps, hold %.1f ps" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $setup $hold]
+}
+puts [format "ECO1 ends made or moved: %d, worst setup %.1f ps, worst hold %.1f ps" \
+  [llength $hold_pins] $worst_end_setup $worst_end_hold]
+
 # REPORT
 set added {}
 set moved {}
@@ -732,14 +1267,21 @@ puts $file "cells removed $removed"
 puts $file "cells moved [llength $moved]"
 puts $file "nets rerouted [dict size $touched]"
 puts $file "fill cells taken out $removed_fill"
+puts $file "route check $violations router violations, $antennas antenna violations, $faults wiring faults"
+puts $file "ends made or moved, slack at the worse corner"
+foreach line $end_lines {
+  puts $file $line
+}
+puts $file "cells added"
 foreach name [lsort $added] {
   set inst [$block findInst $name]
   puts $file "  $name [[$inst getMaster] getName] [$inst getLocation]"
 }
 close $file
 puts "ECO1: [llength $added] cells added, $removed removed, [llength $moved] moved, [dict size $touched] nets rerouted"
-if {$misses > 0 || [eco1_worst_slack max] < 0 || [eco1_worst_slack min] < 0 || [llength $moved] > 0 || $removed > 0} {
-  puts [format "ECO1 MISS: %d limit pins, setup %.1f ps, hold %.1f ps, %d cells moved, %d removed" \
-    $misses [eco1_worst_slack max] [eco1_worst_slack min] [llength $moved] $removed]
+if {$misses > 0 || [eco1_worst_slack max] < 0 || [eco1_worst_slack min] < 0 || [llength $moved] > 0 || $removed > 0
+    || $violations > 0 || $antennas > 0 || $faults > 0} {
+  puts [format "ECO1 MISS: %d limit pins, setup %.1f ps, hold %.1f ps, %d cells moved, %d removed, %d router violations, %d antenna violations, %d wiring faults" \
+    $misses [eco1_worst_slack max] [eco1_worst_slack min] [llength $moved] $removed $violations $antennas $faults]
   exit 1
 }
