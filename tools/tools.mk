@@ -39,8 +39,10 @@ grep -E 'FLOW-04[0-2]' $($(1)_SYNTH_DIR)/synth.log || true
 endef
 
 # LAYOUT
-# The stock flow runs on the router through OPENROAD_EXE.
+# The stock flow runs on the router through OPENROAD_EXE. ECO 1's layout
+# scripts take the router's own commands from eco1_router.tcl.
 ROUTER = /usr/local/bin/laypnr
+export ECO1_ROUTER_HOOKS = $(TOOLS_DIR)/eco1_router.tcl
 
 # SIMULATION
 SIMULATOR  = poppy
