@@ -78,7 +78,8 @@ ECO1_RESULTS = $(BUILD_DIR)/guillemot_cti/orfs/results/asap7/guillemot_cti/eco1
 ECO1_LOGS    = $(BUILD_DIR)/guillemot_cti/orfs/logs/asap7/guillemot_cti/eco1
 ECO1_REPORTS = $(BUILD_DIR)/guillemot_cti/orfs/reports/asap7/guillemot_cti/eco1
 ECO1_LAYOUT_INPUTS = $(TOP_FINAL_DIR)/guillemot_cti.def $(LAYOUT_DIR)/eco1.mk \
-  $(LAYOUT_DIR)/scripts/eco1.tcl $(LAYOUT_DIR)/scripts/eco1_held_route.tcl $(LAYOUT_DIR)/scripts/scan_common.tcl
+  $(LAYOUT_DIR)/scripts/eco1.tcl $(LAYOUT_DIR)/scripts/eco1_held_route.tcl $(LAYOUT_DIR)/scripts/scan_common.tcl \
+  $(ECO1_ROUTER_HOOKS)
 
 $(ECO1_DIR)/layout.sha: $(TOP_FINAL_DIR)/guillemot_cti.def FORCE
 	$(call stamp,$(ECO1_LAYOUT_INPUTS))

@@ -9,8 +9,13 @@ number of moved nets whose changed wires come within one 2 um grid cell of
 its new wires, so that the nets whose new routes made the router move the
 others stand first. Coordinates are in microns.
 
-Usage: eco_net_changes.py START.def FINAL.def [--top N]
-Exits 1 if a DEF has no COMPONENTS or NETS section.
+With --layers NET ..., it also prints the wire length of each named net on
+each layer in both DEFs: the length of every segment between two points of
+a path, on the path's layer, which a via changes to its other layer.
+
+Usage: eco_net_changes.py START.def FINAL.def [--top N] [--layers NET ...]
+Exits 1 if a DEF has no UNITS or NETS section, or a named net or via is
+missing.
 """
 import argparse
 import collections
@@ -44,6 +49,57 @@ def read_def(path):
     return nets, dbu
 
 
+def via_layers(path):
+    """Bottom and top routing layer of each via of a DEF, by name."""
+    with open(path) as handle:
+        text = handle.read()
+    layers = {}
+    if "\nVIAS" in text:
+        start = text.index("\nVIAS")
+        body = text[start:text.index("END VIAS", start)]
+        for block in body.split(";"):
+            words = block.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            metals = sorted({int(m) for m in re.findall(r"\bM(\d+)\b", block)})
+            if len(metals) == 2:
+                layers[words[1]] = metals
+    return layers
+
+
+def layer_lengths(segments, dbu, vias):
+    """Wire length in microns on each layer of a net's routed paths."""
+    lengths = collections.Counter()
+    for segment in segments:
+        words = re.sub(r"RECT\s*\([^)]*\)", "", segment).replace("(", " ( ").replace(")", " ) ").split()
+        if not words:
+            continue
+        layer = int(words[0][1:])
+        x = y = None
+        i = 1
+        while i < len(words):
+            word = words[i]
+            if word == "(":
+                px, py = words[i + 1], words[i + 2]
+                nx = x if px == "*" else int(px)
+                ny = y if py == "*" else int(py)
+                if x is not None:
+                    lengths[f"M{layer}"] += (abs(nx - x) + abs(ny - y)) / dbu
+                x, y = nx, ny
+                i = words.index(")", i) + 1
+                continue
+            if word in ("TAPER", ";"):
+                i += 1
+                continue
+            match = re.fullmatch(r"VIA(\d)(\d)", word)
+            pair = [int(match.group(1)), int(match.group(2))] if match else vias.get(word)
+            if pair is None:
+                sys.exit(f"via {word} has no layers")
+            layer = pair[1] if layer == pair[0] else pair[0]
+            i += 1
+    return lengths
+
+
 def points(segments, dbu):
     """Absolute points of wire segments; RECT patches are relative and left out."""
     result = []
@@ -63,6 +119,7 @@ def main():
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("--top", type=int, default=20)
+    parser.add_argument("--layers", nargs="+", default=[])
     args = parser.parse_args()
     before, dbu = read_def(args.start)
     after, _ = read_def(args.final)
@@ -115,6 +172,18 @@ def main():
         ys = [y for _, y in span]
         print(f"  {count:4d}  {name}  pins +{len(pins_after - pins_before)} -{len(pins_before - pins_after)}"
               f"  x {min(xs):.0f} to {max(xs):.0f}  y {min(ys):.0f} to {max(ys):.0f}")
+
+
+    if args.layers:
+        print("wire length by layer (um), start and final:")
+        for label, nets, path in (("start", before, args.start), ("final", after, args.final)):
+            vias = via_layers(path)
+            for name in args.layers:
+                if name not in nets:
+                    sys.exit(f"{path}: no net {name}")
+                lengths = layer_lengths(nets[name][1], dbu, vias)
+                by_layer = ", ".join(f"{layer} {value:.1f}" for layer, value in sorted(lengths.items()))
+                print(f"  {label} {name}: {sum(lengths.values()):.1f} ({by_layer})")
 
 
 if __name__ == "__main__":

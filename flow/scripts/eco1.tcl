@@ -5,6 +5,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_start.spef
 }
 source $::env(LAYOUT_DIR)/scripts/scan_common.tcl
+source $::env(ECO1_ROUTER_HOOKS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -1184,13 +1185,12 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # The router's own check and the antenna and wiring checks on the whole
 # database as saved, the layers and lengths of the longest nets routed
 # again, and the slack of every end that the ECO made or moved.
-detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+drt::check_drc -output_file $::env(REPORTS_DIR)/eco1_drc.rpt
 set file [open $::env(REPORTS_DIR)/eco1_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 set antennas [check_antennas]
-set faults [check_wiring]
+set faults [eco1_wiring_faults]
 puts "ECO1 route check: $violations router violations, $antennas antenna violations, $faults wiring faults"
 
 proc layer_lengths {net} {

@@ -10,6 +10,7 @@
 # ECO1_HELD_NETS (one net name a line), ECO1_HELD_OUT (the routed DEF),
 # ECO1_HELD_DRC (the router's report of what is left) and
 # ECO1_HELD_RELEASED (the held nets that had to be released, a name a line).
+source $::env(ECO1_ROUTER_HOOKS)
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -90,7 +91,7 @@ dict for {name net} $listed {
   }
 }
 if {[llength $clock_nets] > 0} {
-  set_net_routing -layers $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $clock_nets
+  eco1_clock_layers $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $clock_nets
 }
 puts "ECO1 held route: [llength $clock_nets] clock nets kept to $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
 # The held wires take their tracks as metal, so the global router gets no
@@ -99,7 +100,7 @@ global_route -congestion_iterations 60 -allow_congestion -verbose
 # Where violations are left, a second call goes on from the wires of the
 # first.
 proc route {} {
-  detailed_route -output_drc $::env(ECO1_HELD_DRC) -no_timing -bridge_antennas \
+  detailed_route -output_drc $::env(ECO1_HELD_DRC) {*}[eco1_route_options] \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
   set file [open $::env(ECO1_HELD_DRC)]
