@@ -105,3 +105,9 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,release_1_1,d530c93,both,signoff,0.0382,,0.0071,0,0,48807,6670,make signoff SIGNOFF_FLAGS="-j 6" in a clean clone of release 1.1 with an empty build folder: release 1.0 rebuilt with routed DEFs 0c4a3f45 (top) and 819c3199 (partition) as recorded; ECO 1 final DEF 669689db with 203 cells added 0 moved 0 removed; every own check passes on the partition and both tops; unit bench passes; link_partition SIGNOFF PASS (28 passed); guillemot_cti SIGNOFF FAIL on mutants alone (25 of 30 with bar 26: ring_reader.v:55 and event_crc.v:35 undecided in time); guillemot_cti_eco1 SIGNOFF FAIL on goals alone (nets_rerouted 660 of 400; setup +38.2 hold +7.1 ps; 145.71 mW; IR 1.77%; mutants 27 of 30); lock not applicable in the clone; make handoff-eco1 builds and reads back every view; 152.6 min; exit 2
 2026-12-21,release_1_1_top,643d061,guillemot_cti,signoff,0.0367,,0.0071,0,0,48604,6644,signoff run guillemot_cti --release -j 6 with patience 2 in the clean clone of run release_1_1 on its build: SIGNOFF PASS with 29 checks passed (lock not applicable in the clone); mutants 26 of 30 (event_crc.v:35 set aside; ring_reader.v:55 survives as in release_1_0) and 20 of 20; setup +36.7 hold +7.1 ps; 145.65 mW; 59.2 min
 2026-12-21,ci_release_1_1_records,75f8afa,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME after the top configuration took patience 2: signoff-function (mutants 349 s) bench-partition eco1-function place-partition equivalence-partition early check-floorplan all pass; 958 s; exit 0
+2026-12-21,eco1_held_first,f2dedb9,guillemot_cti_eco1,eco,,,,,,,,make eco1-top in the main build on the working tree with the first held route: the scratch route stopped before routing on three pins of two new OA21 cells of link 15 with no access point (three held M2 wires covered every track over them); the session knew no clock
+2026-12-21,eco1_held_access,f2dedb9,guillemot_cti_eco1,eco,,,,,66,,,make eco1-top in the main build on the working tree: two cells moved for pin access and clock nets held to M4-M7; the held route left 66 violations (31 shorts of which 18 of the 30 pairs read were held wires through new flops' M2 shapes; 33 line-end; 2 spacing)
+2026-12-21,eco1_held_m2,f2dedb9,guillemot_cti_eco1,eco,,,,,36,,,make eco1-top in the main build on the working tree: flops' M2 shapes tested; a second router call and three attempts moving the cells the router named left 36 violations (line ends at neighbouring pins of new cells with one free track; shorts of the rerouted scan-enable net)
+2026-12-21,eco1_held_release,f2dedb9,guillemot_cti_eco1,eco,,,,,26,,,make eco1-top in the main build on the working tree: 19 held nets released at the violations left 26 violations at neighbouring pins of new cells; extraction refused the shorts
+2026-12-21,eco1_held_route,28b9405,guillemot_cti_eco1,eco,0.0324,,0.0055,0,0,,,make eco1-top in the main build (a9c2ebd gave the same DEF): 23 new cells moved from under held M2 wires; held route of 304 touched nets with every other wire held; 19 held nets released at 35 violations; 0 router antenna and wiring faults; 200 cells added 0 moved 0 removed; 323 nets routed again (signoff --only goals frozen on this DEF: nets_rerouted 323 of 400 and frozen pass); touched ends worst setup +45.9 hold +10.9 ps; final DEF 9e512a01
+2026-12-21,ci_held_route,28b9405,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition eco1-function place-partition equivalence-partition early check-floorplan all pass; 1029 s; exit 0
