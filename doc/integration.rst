@@ -10,12 +10,12 @@ and time the block. The interface note gives every port and register, and the
 specification derives the sizes and margins quoted here.
 
 Each figure names the run that gave it. ``runs/runs.csv`` gives each run's
-commit. Release 1.1 hands off the partition and ECO 1's top, release 1.0's
+commit. Release 1.2 hands off the partition and ECO 1's top, release 1.0's
 top with the link fault record added (specification, section "ECO 1"). ECO 1
 changes no port, pin, outline or placed cell of the top, so the outline, pin
 and grid figures of release 1.0 (run ``release_1_0``, commit 8fa1a1b) hold
 for it unchanged. Figures that ECO 1 could move were measured again in run
-``release_1_1``, which rebuilt release 1.0 from a clean checkout, ran ECO 1 on
+``release_1_2``, which rebuilt release 1.0 from a clean checkout, ran ECO 1 on
 its top, ran every sign-off and built the hand-off views from the final
 databases. An estimate is marked as one.
 
@@ -212,7 +212,7 @@ The insertion below is measured from each clock port to the active edge of
 every register clock pin, flat across the top and the four partitions with
 the final parasitics of both levels and the constraints' on-chip derates
 (``scripts/handoff_clock_insertion.tcl``, on the partition and ECO 1's top,
-run ``release_1_1``). The least
+run ``release_1_2``). The least
 figure is the early arrival and the others the late one. Bank clock pins
 are left out, because they are clocked ahead of their registers on purpose
 (49.1 and 47.2 ps on the placed design, 59.7 and 52.4 ps routed at SS, run
@@ -227,31 +227,31 @@ are left out, because they are clocked ahead of their registers on purpose
      - FF least, mean, most (ps)
    * - ``clk_core``, all levels
      - 10,950
-     - 314.8, 386.7, 414.4
-     - 171.9, 214.3, 240.9
+     - 315.6, 387.6, 415.2
+     - 172.2, 214.6, 241.2
    * - ``clk_core``, top's own registers
      - 6,766
-     - 317.2, 383.8, 403.8
-     - 171.9, 209.6, 224.0
+     - 317.9, 384.7, 404.6
+     - 172.2, 210.0, 224.3
    * - ``clk_core``, partition registers
      - 4,184
-     - 314.8, 391.3, 414.4
-     - 176.5, 221.8, 240.8
+     - 315.6, 392.1, 415.2
+     - 176.8, 222.2, 241.2
    * - ``rx_clk_0`` to ``rx_clk_3``
      - 2,847 each
      - 175.4 to 176.0, 221.2 to 221.8, 265.1 to 265.8
      - 92.9 to 93.2, 117.6 to 118.0, 133.3 to 133.7
    * - ``hclk``
      - 92
-     - 76.3, 92.7, 93.8
-     - 42.7, 52.5, 54.2
+     - 77.9, 94.1, 95.2
+     - 43.3, 53.2, 54.7
 
 The block's ``clk_core`` insertion must stay at most 595 ps, so that the chip
-can balance the cluster finder's clock to it, and it is 414.4 ps at SS. The
+can balance the cluster finder's clock to it, and it is 415.2 ps at SS. The
 ring port budgets count from the mean clock arrival at the top's own
 registers, and the constraints refer them to the register
 ``u_step_writer.bank_waddr[1]``. The cluster finder's ring registers should
-therefore be clocked about 383.8 ps (SS) and 209.6 ps (FF) after the
+therefore be clocked about 384.7 ps (SS) and 210.0 ps (FF) after the
 ``clk_core`` edge at the block's port. The timing models carry this insertion in
 their arcs, so the chip's tree should treat the block's ``clk_core`` pin as a sink
 with that insertion rather than as a plain leaf.
@@ -411,7 +411,7 @@ bit is one chain.
 
 The chain lengths are those of the layout's stitching (Floorplan, section
 "Scan chains"), with ECO 1's 34 flops in the chain of bit 57 (354 flops in
-release 1.0, 388 now). The scan shift check of run ``release_1_1`` shifted
+release 1.0, 388 now). The scan shift check of run ``release_1_2`` shifted
 all 22,392 flops of the 60 chains through the final netlists of the
 partition and of ECO 1's top, the longest chain holding 407. The reset synchronizer flops (six at the top, eight in each
 partition) are not scanned.
@@ -442,7 +442,7 @@ alternate at 17.28 um.
 Of the 3% static drop per rail, the partitions take 0.7% and the top 2.3%.
 Sign-off measured 0.21% in the partition and 1.77% (11.1 mV) in the top,
 1.98% in all, for release 1.0's top and for ECO 1's alike (runs
-``release_1_0`` and ``release_1_1``). The drop is static, with ideal
+``release_1_0``, ``release_1_1`` and ``release_1_2``). The drop is static, with ideal
 supplies at the feed points.
 
 Power
@@ -464,9 +464,9 @@ Power
      - 130.68 mW (16 banks 62.73 mW, 4 partitions 67.95 mW)
      - ``release_1_0``
    * - ECO 1's top, partitions included
-     - 145.71 mW at SS
+     - 145.72 mW at SS
      - 130.68 mW, as above
-     - ``release_1_1``
+     - ``release_1_2``
 
 The top's figure counts each partition at the 16.99 mW of its own run. The
 32 macros draw 109.7 mW of the 145.65 mW (75%), and that share is an estimate.
@@ -481,7 +481,7 @@ Hold
 
 Hold was timed at each corner and mode from the final database and the
 extracted parasitics, with propagated clocks and the hand-off copy of each
-mode's constraints (``make handoff-eco1``, run ``release_1_1``). The worst
+mode's constraints (``make handoff-eco1``, run ``release_1_2``). The worst
 slack is the same in both modes, because the worst paths are scan and port
 paths, which both modes time alike.
 
@@ -497,16 +497,16 @@ paths, which both modes time alike.
      - +16.5
      - +8.9
    * - ``guillemot_cti``, partitions by their models
-     - +28.9
-     - +16.8
+     - +26.9
+     - +15.6
      - +5.5
 
 These figures come from the flow's extraction; sign-off extracts its own
 parasitics and reads the worst hold at FF of ECO 1's top as +7.1 ps and the
-partition's as +8.5 ps (run ``release_1_1``). The top's models of the banks
+partition's as +8.5 ps (run ``release_1_2``). The top's models of the banks
 are typical at every corner, so their paths
 carry twice the standard derate. The hold buffers below are counted by
-``make check-hold-buffers`` on the final DEFs (run ``release_1_1``).
+``make check-hold-buffers`` on the final DEFs (run ``release_1_2``).
 
 .. list-table::
    :header-rows: 1
@@ -522,8 +522,8 @@ carry twice the standard derate. The hold buffers below are counted by
      - 1.64%, 0.44%, 0.76%, 0.02%
      - 8%
    * - ``guillemot_cti``
-     - 4,052
-     - 332.34 um2, 4.76% of cells
+     - 4,049
+     - 332.12 um2, 4.76% of cells
      - 1.89%, 0.30%, 2.57%, 0.00%
      - 10%
 

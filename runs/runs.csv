@@ -111,3 +111,4 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,eco1_held_release,f2dedb9,guillemot_cti_eco1,eco,,,,,26,,,make eco1-top in the main build on the working tree: 19 held nets released at the violations left 26 violations at neighbouring pins of new cells; extraction refused the shorts
 2026-12-21,eco1_held_route,28b9405,guillemot_cti_eco1,eco,0.0324,,0.0055,0,0,,,make eco1-top in the main build (a9c2ebd gave the same DEF): 23 new cells moved from under held M2 wires; held route of 304 touched nets with every other wire held; 19 held nets released at 35 violations; 0 router antenna and wiring faults; 200 cells added 0 moved 0 removed; 323 nets routed again (signoff --only goals frozen on this DEF: nets_rerouted 323 of 400 and frozen pass); touched ends worst setup +45.9 hold +10.9 ps; final DEF 9e512a01
 2026-12-21,ci_held_route,28b9405,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition eco1-function place-partition equivalence-partition early check-floorplan all pass; 1029 s; exit 0
+2026-12-21,release_1_2,28b9405,both,signoff,0.0357,,0.0071,0,0,48804,6670,make signoff SIGNOFF_FLAGS="-j 6" in a clean clone of 28b9405 with an empty build folder and the locked limits beside it: release 1.0 rebuilt with routed DEFs 0c4a3f45 (top) and 819c3199 (partition) as recorded; ECO 1 final DEF 9e512a01 with 200 cells added 0 moved 0 removed and 323 nets routed again (19 held nets released); every own check passes on the partition and both tops; unit bench passes; link_partition SIGNOFF PASS (29 passed; lock judged); guillemot_cti SIGNOFF PASS (30 passed; mutants 26 of 30 and 20 of 20); guillemot_cti_eco1 SIGNOFF FAIL on goals alone (every goal passed incl. nets_rerouted 323 of 400; the pending row of that goal had nothing under it; setup +35.7 hold +7.1 ps; 145.72 mW; IR 1.77%; mutants 27 of 30); make handoff-eco1 builds and reads back every view; 149.4 min; exit 2
