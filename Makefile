@@ -1,6 +1,13 @@
 # Guillemot-CTI build. Results go to build/, which may be a link to a cache.
 
 SHELL := /bin/bash
+
+# The ASAP7 platform of OpenROAD-flow-scripts gives the cells, their models
+# and the layout flow. Without it the benches and the layout fail later with
+# missing modules or files, so stop here with the cause.
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: it names the flow folder of OpenROAD-flow-scripts, which holds the ASAP7 platform)
+endif
 .DEFAULT_GOAL := help
 
 # Stage inputs are compared by content, so a fresh checkout reuses results
