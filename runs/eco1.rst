@@ -126,7 +126,7 @@ the stage's second round of repair did not run.
      - 0, 0, 0
 
 Sign-off's figures for the held route are those of the clean-clone run
-``release_1_2`` (``runs/release_1_2.rst``).
+``release_1_2_final`` (``runs/release_1_2.rst``).
 
 Nets routed again
 -----------------
@@ -321,9 +321,36 @@ Release 1.1's layout before that:
 Sign-off
 --------
 
-Run ``eco1_signoff_record`` (commit 9696c93, the ECO's whole sign-off with
-``--record`` in the main build), and ``power``, ``ir`` and ``levels`` again
-once the partition's run of the same GDS had passed:
+The held route (release 1.2) was signed off in the clean-clone run
+``release_1_2_final`` (commit 7c52bba, locked limits beside the clone,
+``--release``); ``runs/release_1_2.rst`` gives the run, and
+``runs/signoff/release_1_2_final/guillemot_cti_eco1.txt`` the whole excerpt:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       7 of 7 items passed
+           note: clock_tree: frozen.except allows 34 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   figures: ... cell_area_um2=6669.7 wire_length_um=7.0806e+05 power_mw=145.72 period_ns=0.891 setup_slack_ns=0.035735 hold_slack_ns=0.007051 ...
+   SIGNOFF PASS guillemot_cti_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The goals read 200 cells added (at most 250), 0 removed (at most 0) and 323
+nets routed again (at most 400). The earlier clean-clone run ``release_1_2``
+(commit 28b9405) gave the same figures and failed only its goals check, on
+the pending row of the goal that had passed; commit 71ddbd1 removed it.
+
+Release 1.1's layout was signed off in run ``eco1_signoff_record`` (commit
+9696c93, the ECO's whole sign-off with ``--record`` in the main build), and
+``power``, ``ir`` and ``levels`` again once the partition's run of the same
+GDS had passed:
 
 .. code-block:: text
 

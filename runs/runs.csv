@@ -28,7 +28,7 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-20,cell_mix_check,uncommitted,guillemot_cti,place,,,,,,40213,,SLVT 4.46%; utilization 0.683; channels 10.04 to 11.88 um and banks 10.65 to 11.08 um from the floorplan check; no routed wires; fail
 2026-12-20,flat_timing_check,uncommitted,guillemot_cti,place,,,,,,,,no final netlists or SPEF; fail; trial on placed netlists with ideal clocks and placement SPEF: func slow -4.4 ps clk_core; fast hold -16.1 ps at bank pins; shift slow -868.3 ps to scan_out[38]; copy with 24 buffers before word_valid fails by 44.1 ps
 2026-12-20,partition_synth_ten_chains,uncommitted,link_partition,synthesis,0.000,0.000,,,,16862,3381,RTL with scan_in[9:0] and scan_out[9:0]; area with the 4 macros; 3893 registers
-2026-12-20,top_synth_ten_chains,uncommitted,guillemot_cti,synthesis,0.009,0.000,,,,22176,8093,RTL with 60 scan ports, the two-stage marker compare and ring_last qualified by ring_valid; area with the 16 banks; 6824 registers
+2026-12-20,top_synth_ten_chains,uncommitted,guillemot_cti,synthesis,0.009,0.000,,,,22176,8093,"RTL with 60 scan ports, the two-stage marker compare and ring_last qualified by ring_valid; area with the 16 banks; 6824 registers"
 2026-12-20,partition_place_54,uncommitted,link_partition,place,0.000,0.000,0.024,0.0994,,20494,3874,54% outline with 1 um halos at the buffer ends; core 58.43 x 117.72; 56.3% after placement; clk_core worst +255.7 ps reg_rdata; rx_clk worst +110.1 ps; 10 chains of at most 407 flops; floorplan check passed
 2026-12-20,partition_groute_54,uncommitted,link_partition,global_route,,,,0,,20494,3874,128 gcell edges over the adjusted capacity by 155 tracks (all with free tracks); buffer ends peak 1.11; strip between links 2 and 3 peaks 2.17
 2026-12-20,partition_groute_edge_buffers,uncommitted,link_partition,global_route,,,,0,,,,trial with links 0 and 3 at the core edges and even gaps; 152 edges over the adjusted capacity by 262 tracks; strip peak 2.45; dropped
@@ -37,7 +37,7 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-20,top_early_scan_crossings,uncommitted,guillemot_cti,early_signoff,,,,,,,,FAIL constrained: the scan setup cut overrode the clk_core to rx_clk_N crossing bound on scan ports timed against both clocks; fixed by timing each scan bit against its chain clock
 2026-12-20,top_early_scan_by_chain,uncommitted,guillemot_cti,early_signoff,,,,,,,,signoff --early on the placed DEF of top_place_ten_chains (and of the run before it): SIGNOFF PARTIAL; lock placement exceptions constrained sdc pass
 2026-12-20,top_place_ten_chains,uncommitted,guillemot_cti,place,-0.065,-0.184,0.023,0.0991,,52291,39657,netlist of top_synth_ten_chains; clk_core worst -27.2 ps markers[12] to partition_match[0] (13 endpoints -119.1 ps); test_mode into partition 3 -65.2 ps; 20 chains of at most 355 flops; floorplan check passed
-2026-12-20,ci_layout_clean,uncommitted,both,early_signoff,,,,,,,,empty build folder; synth-partition 8 s place-partition 56 s views-partition 77 s synth-top 5 s place-top 69 s early-partition 79 s early-top 226 s check-floorplan 1 s; 521 s in all; both early runs SIGNOFF PARTIAL; DEFs identical to the main build; early-top on the netlist (TOP_EARLY_STAGE=synth) 111 s, SIGNOFF PARTIAL
+2026-12-20,ci_layout_clean,uncommitted,both,early_signoff,,,,,,,,"empty build folder; synth-partition 8 s place-partition 56 s views-partition 77 s synth-top 5 s place-top 69 s early-partition 79 s early-top 226 s check-floorplan 1 s; 521 s in all; both early runs SIGNOFF PARTIAL; DEFs identical to the main build; early-top on the netlist (TOP_EARLY_STAGE=synth) 111 s, SIGNOFF PARTIAL"
 2026-12-20,partition_scan_stitch,uncommitted,link_partition,place,,,,,,,,chains stitched again by location after global placement (3 um serpentine; falling-edge flops first); first try found no chain behind the port buffers and inverter pairs of placement; then 3885 flops on 10 chains of 347 to 407; 19 dead buffers removed
 2026-12-20,partition_cts_first,uncommitted,link_partition,cts,0.072,0.000,0.010,,,,,macro clock gates climbed to the root; read gate ICGx1 on four rclk pins 759 ps late (24 hold buffers on each read address bit); 631 hold buffers
 2026-12-20,partition_cts,uncommitted,link_partition,cts,0.077,0.000,0.010,,,,,ICGx8DC and a BUFx12f at each rclk; level nearest a 40 to 50 ps lead; write leads 22.8 to 46.3 ps; read 18.3 ps; clk_core 143.6-148.3 ps; rx_clk 229.9-242.2 ps; 731 hold buffers (1.96%)
@@ -61,14 +61,14 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-20,top_rebuild,d903f19,guillemot_cti,finish,0.0467,0.000,0.0097,19,0,50173,40590,empty build folder; make route-top reproduced top_route (slow clk_core +46.7 ps own paths; fast hold +9.7 ps); the first try skipped the top floorplan and placement (TOP_DEF used before it was set) and stopped at the tree
 2026-12-20,routed_checks_rebuild,b873d0b,both,finish,,,,,,,,make check-routed on the rebuilt levels: every own check passes; hold buffers 2.86% and 3.43%; rx_clk skew 57.6 ps with the flow SPEF; SLVT 0.01% and 6.51%; signal layers M1-M5 and M1-M7; PHY capture on the routed partition SS +283.2 ps setup +1191.8 ps hold
 2026-12-20,top_signoff_first,6bab76a,guillemot_cti,signoff,0.0693,,0.0095,,0,50173,6729,SIGNOFF FAIL with 28 passed; only ir failed: VDD 10.04% (63.2 mV at bank 7) and VSS 5.85% (36.8 mV at bank 9) against 2.3% with bumps 69.12 um apart on each 1.6 um M9 strap and no VDD strap in the east 35 um; power 146.1 mW (macros 130.7: 16 banks 62.6 and 4 partitions 68.0); skew 23.7 ps; utilisation 52.1%; die 151.632 x 523.8 um core 149.472 x 521.64 um
-2026-12-20,top_ir_single_straps,uncommitted,guillemot_cti,signoff,,,,34,0,,,trial grid in a second build folder: M8 and M9 2.0 um (the rules allow no more; 4.0 stopped pdngen with PDN-0107), M9 rails alternating 17.28 um apart, staggered bumps 34.56 um apart on each strap, five M5 strap pairs over each bank; --only power,ir without the partitions power: VDD 3.07% (19.3 mV at bank 11 by the east edge) VSS 2.48%; slow clk_core +25.2 ps; routed with 0 violations
-2026-12-20,top_ir_bundles,uncommitted,guillemot_cti,signoff,0.0610,,,21,0,,,trial in the second build folder: M9 bundles of two 2 um straps a rail 17.28 um apart with VDD at both edges and M8 every 4.32 um; --only power,ir without the partitions power: VDD 2.326% (14.7 mV at bank 8) VSS passed; bank columns under no VDD M7 strap 5 to 9 mV worse; slow clk_core +61.0 ps; routed with 0 violations
-2026-12-20,top_ir_bank_grid,c0e777e,guillemot_cti,signoff,0.0374,,0.0199,18,0,,,trial in the second build folder: each bank its own grid up to M7 (M5 pairs 1.08 um apart, M6 pairs every 4.32 um, two M7 pairs) on top of top_ir_bundles; --only power,ir without the partitions power: IR 1.31% (8.2 mV), both rails pass; slow clk_core +37.4 ps, fast hold +19.9 ps in the flow report; routed with 0 violations
+2026-12-20,top_ir_single_straps,uncommitted,guillemot_cti,signoff,,,,34,0,,,"trial grid in a second build folder: M8 and M9 2.0 um (the rules allow no more; 4.0 stopped pdngen with PDN-0107), M9 rails alternating 17.28 um apart, staggered bumps 34.56 um apart on each strap, five M5 strap pairs over each bank; --only power,ir without the partitions power: VDD 3.07% (19.3 mV at bank 11 by the east edge) VSS 2.48%; slow clk_core +25.2 ps; routed with 0 violations"
+2026-12-20,top_ir_bundles,uncommitted,guillemot_cti,signoff,0.0610,,,21,0,,,"trial in the second build folder: M9 bundles of two 2 um straps a rail 17.28 um apart with VDD at both edges and M8 every 4.32 um; --only power,ir without the partitions power: VDD 2.326% (14.7 mV at bank 8) VSS passed; bank columns under no VDD M7 strap 5 to 9 mV worse; slow clk_core +61.0 ps; routed with 0 violations"
+2026-12-20,top_ir_bank_grid,c0e777e,guillemot_cti,signoff,0.0374,,0.0199,18,0,,,"trial in the second build folder: each bank its own grid up to M7 (M5 pairs 1.08 um apart, M6 pairs every 4.32 um, two M7 pairs) on top of top_ir_bundles; --only power,ir without the partitions power: IR 1.31% (8.2 mV), both rails pass; slow clk_core +37.4 ps, fast hold +19.9 ps in the flow report; routed with 0 violations"
 2026-12-20,ci_clean_clone,2de2f86,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: lock design bench coverage mutants pass; partition placed and proved equal; top placed on the placed partition views; early sign-off of both levels SIGNOFF PARTIAL; floorplan check passes; 14 min 19 s; exit 0
-2026-12-20,top_route_grid,c0e777e,guillemot_cti,finish,0.0374,0.000,0.0199,18,0,,,make route-top in the main build folder with the new grid; the same DEF as top_ir_bank_grid; slow clk_core +37.4 ps own paths; 18 gcell edges one track over at global route, 0 violations after detailed route
+2026-12-20,top_route_grid,c0e777e,guillemot_cti,finish,0.0374,0.000,0.0199,18,0,,,"make route-top in the main build folder with the new grid; the same DEF as top_ir_bank_grid; slow clk_core +37.4 ps own paths; 18 gcell edges one track over at global route, 0 violations after detailed route"
 2026-12-20,routed_checks_grid,d0596fb,both,finish,,,,,,,,make check-routed on the top with the new grid: every own check passes; flat setup +34.6 ps clk_core (slow) hold +4.4 ps clk_core (fast); clk_core insertion 330.3 ps skew across levels 46.7 ps; rx_clk skew 57.6 insertion 265.9 ps; hold buffers 2.86% and 3.47% (top: scan 2.22 macro 0.77 crossing 0.25 other 0.24); SLVT 0.01% and 5.78%; scan shift 3885 and 22358 flops; channels 10.04 to 11.88 um
-2026-12-20,top_signoff_grid,d0596fb,guillemot_cti,signoff,0.0693,,0.0095,,0,,,SIGNOFF FAIL with 28 passed; only ir failed: VDD 2.84% (17.9 mV) and VSS 2.75% (17.3 mV) at u_partition_2; the banks now pass; sign-off feeds each partition its 16.99 mW at the middle of its M5 pins, so the two top M6 straps nearest that line carried most of it; mutants 26 of 30 and 20 of 20 with the four listed survivors
-2026-12-20,top_ir_partition_grid,uncommitted,guillemot_cti,signoff,0.0341,,0.0098,27,0,,,trial in the second build folder: the top own M6 pairs every 4.32 um and M7 pairs every 8.64 um over each partition; --only power,ir,levels with the partitions power (the partition GDS of its signed-off run): IR 1.77% (11.1 mV at u_partition_2 VSS); VDD 10.6 mV; slow clk_core +34.1 ps fast hold +9.8 ps in the flow report; 27 gcell edges one track over at global route; routed with 0 violations
+2026-12-20,top_signoff_grid,d0596fb,guillemot_cti,signoff,0.0693,,0.0095,,0,,,"SIGNOFF FAIL with 28 passed; only ir failed: VDD 2.84% (17.9 mV) and VSS 2.75% (17.3 mV) at u_partition_2; the banks now pass; sign-off feeds each partition its 16.99 mW at the middle of its M5 pins, so the two top M6 straps nearest that line carried most of it; mutants 26 of 30 and 20 of 20 with the four listed survivors"
+2026-12-20,top_ir_partition_grid,uncommitted,guillemot_cti,signoff,0.0341,,0.0098,27,0,,,"trial in the second build folder: the top own M6 pairs every 4.32 um and M7 pairs every 8.64 um over each partition; --only power,ir,levels with the partitions power (the partition GDS of its signed-off run): IR 1.77% (11.1 mV at u_partition_2 VSS); VDD 10.6 mV; slow clk_core +34.1 ps fast hold +9.8 ps in the flow report; 27 gcell edges one track over at global route; routed with 0 violations"
 2026-12-21,release_signoff,2ed07e8,both,signoff,0.0551,,0.0099,27,0,52281,6909,make signoff SIGNOFF_FLAGS="--record -j 6" in a clean clone: both levels to GDS in 10 min; every own check passes (top hold buffers 6.27%; clk_core insertion 319.0 ps skew across levels 60.6 ps; flat shift SS +0.6 ps on the reset bypass); partition SIGNOFF PASS (27 passed); top SIGNOFF FAIL with 28 passed and electrical failed (slew 0.3459 ns against 0.32 ns at rebuffer17197/A; now in signoff/pending); top IR 1.77%; power 146.3 mW; 78 min in all; runs/signoff.csv recorded
 2026-12-21,ci_clean_clone_final,3b505db,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: every step passes; 13 min 50 s; exit 0
 2026-12-21,top_signoff_open,38624a6,guillemot_cti,signoff,0.0551,,0.0099,,0,52281,6909,whole top sign-off with signoff/pending in place on the layout of release_signoff (make route-top in the main build folder gave the same DEF): SIGNOFF OPEN with 29 passed and electrical open (the one slew pin); record passes against runs/signoff.csv; levels passes
@@ -79,28 +79,28 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,top_eco_repair_design,uncommitted,guillemot_cti,eco,0.0254,,0.0076,,10269,,,trial ECO with the stock slew repair at a 5% margin on a routed top with no pin over its limit: 715 buffers in 485 nets and 2456 nets rerouted; detailed route stopped with 10269 violations and extraction refused the layout (RCX-0577); the stage now changes drivers only
 2026-12-21,top_bank_branch_unkept,uncommitted,guillemot_cti,route,0.0308,,0.0087,0,0,,,trial: bank gate branches built by the clock structure script but not kept from later repairs; the global-route repair put load buffers under the gates and the read clocks spread from 300 to 452 ps; hold buffers 4.86% (macro 0.84%); flat clk_core insertion 448.8 ps
 2026-12-21,top_closure,59b98fc,guillemot_cti,eco,0.0325,,0.0055,0,0,48604,6957,routed top of the committed flow and its ECO stage (nothing to mend; worst slew 275.9 ps of 320 in the flow's extraction); own checks pass: hold buffers 4.77% (crossing 1.89 macro 0.30 scan 2.57); bank lead 59.7 and 52.4 ps routed at SS; flat func SS +27.9 FF hold +5.5 shift SS +90.7 ps; clk_core insertion 414.4 ps skew across levels 44.6 ps
-2026-12-21,top_quick,8fa1a1b,guillemot_cti,signoff,0.0367,,0.0071,0,,48604,6644,signoff --only timing,layout on the top_closure layout with the old pending rows in place: every check passes but electrical, which fails only because nothing fails under the two pending rows (removed at 8fa1a1b); slack 42 of 42; IR passes; power 77.7 mW without the partitions (levels not run)
+2026-12-21,top_quick,8fa1a1b,guillemot_cti,signoff,0.0367,,0.0071,0,,48604,6644,"signoff --only timing,layout on the top_closure layout with the old pending rows in place: every check passes but electrical, which fails only because nothing fails under the two pending rows (removed at 8fa1a1b); slack 42 of 42; IR passes; power 77.7 mW without the partitions (levels not run)"
 2026-12-21,ci_release_candidate,4776106,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition place-partition equivalence-partition early check-floorplan all pass; 916 s; exit 0
 2026-12-21,top_grid_dead_line,04b6514,guillemot_cti,eco,,,,,,,,top floorplan to ECO rebuilt in the main build without the second M9 strap call: floorplan DEF sha256 cc13a89d and routed DEF sha256 0c4a3f45 equal to the release build's
 2026-12-21,release_1_0,8fa1a1b,both,signoff,0.0367,,0.0071,0,0,48604,6644,make signoff SIGNOFF_FLAGS="--record -j 6" in a clean clone of release 1.0 with an empty build folder: both levels to GDS and the ECO stage (nothing to mend); every own check passes (hold buffers 2.86% and 4.77%; flat func SS +27.9 FF hold +5.5 shift SS +90.7 ps; clk_core insertion 414.4 ps skew across levels 44.6 ps); partition SIGNOFF PASS (28 passed; setup +78.4 hold +8.5 ps); top SIGNOFF PASS (29 passed; setup +36.7 hold +7.1 ps; power 145.65 mW; IR 1.77%); make handoff builds and reads back every view; 81.5 min; runs/signoff.csv recorded
-2026-12-21,handoff_damaged_release,79369bc,link_partition,handoff,,,,,,,,make handoff-check-damaged on the release views in the main build: the read-back fails on each of the five cut views (SPEF, SS Liberty, netlist with supply pins, LEF, GDS) and names each
-2026-12-21,views_by_content,7b00ed3,both,eco,,,,,,,,partition views written to a folder of their own and synchronized by content, and the partition's routed DEF standing for its GDS in the top's route inputs: make final-top final-partition rebuilt both levels with the same routed DEFs as release_1_0 (partition equal, top sha256 0c4a3f45), and a second call redid nothing
+2026-12-21,handoff_damaged_release,79369bc,link_partition,handoff,,,,,,,,"make handoff-check-damaged on the release views in the main build: the read-back fails on each of the five cut views (SPEF, SS Liberty, netlist with supply pins, LEF, GDS) and names each"
+2026-12-21,views_by_content,7b00ed3,both,eco,,,,,,,,"partition views written to a folder of their own and synchronized by content, and the partition's routed DEF standing for its GDS in the top's route inputs: make final-top final-partition rebuilt both levels with the same routed DEFs as release_1_0 (partition equal, top sha256 0c4a3f45), and a second call redid nothing"
 2026-12-21,ci_after_release,0e11013,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition place-partition equivalence-partition early check-floorplan all pass; 794 s; exit 0
 2026-12-21,release_1_0_rebuild,ee25008,both,route,,,,,,,,make final-top final-partition in a clean clone of ee25008 with an empty build folder: routed DEF sha256 0c4a3f456012cf6e (top) and 819c319910a7e7f8 (partition) as in release_1_0; both levels to GDS in 11 min at four threads
 2026-12-21,eco1_script_errors,uncommitted,guillemot_cti,eco,,,,,,,,ECO 1 stage trials stopped in the script before any edit: a proc shadowing the timer's worst_slack; escaped register names; a misplaced bracket
 2026-12-21,eco1_floating_taps,uncommitted,guillemot_cti,eco,0.0325,,0.0055,,0,,,ECO 1 stage with 161 cells routed clean but every tap of released logic on a new undriven net (net handles taken for names); the own reset-state check found 14 control outputs unknown after reset; the stage now fails on an undriven input
 2026-12-21,eco1_layout_d_pin,uncommitted,guillemot_cti,eco,-0.1354,,0.0102,,0,,,ECO 1 stage with the rise taken from the D pin of the controller's fault copies: setup -135.4 ps at SS from partition 0's link_status through nine buffers and five new gates; reset pins on one copy missed the layout's 741 ps core_rst_n bound by 23 ps; repair resized 683 cells and did not close; the rise moved behind a second register
-2026-12-21,eco1_hold_every_end,uncommitted,guillemot_cti,eco,0.0315,,0.0102,,0,,,ECO 1 stage with the timer's hold repair at the flow's 10 ps margin: every released end under 10 ps was padded too (713 cells changed, 1696 nets rerouted); restricted to misses it changed 33 cells (213 added, 365 nets) but only with options that OpenROAD lacks; the stage now pads the new ends itself
+2026-12-21,eco1_hold_every_end,uncommitted,guillemot_cti,eco,0.0315,,0.0102,,0,,,"ECO 1 stage with the timer's hold repair at the flow's 10 ps margin: every released end under 10 ps was padded too (713 cells changed, 1696 nets rerouted); restricted to misses it changed 33 cells (213 added, 365 nets) but only with options that OpenROAD lacks; the stage now pads the new ends itself"
 2026-12-21,eco1_hold_negative_only,uncommitted,guillemot_cti,eco,0.0325,,0.0017,,0,,,ECO 1 stage padding only new ends with negative hold: FAULT_LINKS bit 1's scan input at +1.7 ps at FF once routed; every new end under the 10 ps margin is now padded
 2026-12-21,eco1_gated_leaf,09b03fc,guillemot_cti_eco1,signoff,,,,,,,,signoff --only equiv on the ECO's top: 4 of 6860 registers' next states differ (fault_last 0 4 5 and fault_links 3 on leaves behind a bank clock gate); the stage now takes only ungated clk_core leaves
-2026-12-21,eco1_layout_ungated,edf6263,guillemot_cti,eco,0.0325,,0.0055,,0,,,ECO 1 stage on ungated leaves: 197 cells added (4 hold buffers), 323 nets with new pins; signoff --only equiv rtl frozen goals: equivalence and frozen pass, nets_rerouted 899 against the goal of 400
-2026-12-21,eco1_layout_one_round,uncommitted,guillemot_cti,eco,0.0325,,0.0055,,0,,,ECO 1 stage with hold padded on global routes so that detailed routing runs once, one scan-enable net and one reset copy for all new pins: 202 cells added, 309 nets with new pins; nets_rerouted 893
-2026-12-21,eco1_layout_next_to_loads,9696c93,guillemot_cti,eco,0.0325,,0.0055,,0,48807,,ECO 1 stage with new cells pulled only toward their loads: 203 cells added (10 hold buffers), 0 moved or removed; the router moves 353 released neighbours instead of 584; nets_rerouted 660
-2026-12-21,eco1_first_nets,uncommitted,guillemot_cti,eco,0.0325,,0.0055,,0,,,ECO 1 stage giving every released net first place in the detailed router: 667 nets changed, no gain; not kept
-2026-12-21,eco1_bench_released,657090d,guillemot_cti,bench,,,,,,,,the patched testbench's new cases on the released RTL: each fails where 0x0044 answers ERROR, as it must; again for the merged faults and resets runs at b6950e9
-2026-12-21,eco1_signoff_record,9696c93,guillemot_cti_eco1,signoff,0.0382,,0.0071,0,0,48807,6670,signoff run guillemot_cti_eco1 --record -j 6 in the main build: 28 passed (equiv and rtl prove all 6860 registers; frozen keeps ports pins pin order outline placement and clock tree; DRC 0; LVS; coverage 99.55/98.66; mutants 90/100; bench 168 112 21); failed levels (no partition run on this GDS in that build, so power 77.76 mW and IR 1.31% leave the partitions out) and goals nets_rerouted 660 of 400
+2026-12-21,eco1_layout_ungated,edf6263,guillemot_cti,eco,0.0325,,0.0055,,0,,,"ECO 1 stage on ungated leaves: 197 cells added (4 hold buffers), 323 nets with new pins; signoff --only equiv rtl frozen goals: equivalence and frozen pass, nets_rerouted 899 against the goal of 400"
+2026-12-21,eco1_layout_one_round,uncommitted,guillemot_cti,eco,0.0325,,0.0055,,0,,,"ECO 1 stage with hold padded on global routes so that detailed routing runs once, one scan-enable net and one reset copy for all new pins: 202 cells added, 309 nets with new pins; nets_rerouted 893"
+2026-12-21,eco1_layout_next_to_loads,9696c93,guillemot_cti,eco,0.0325,,0.0055,,0,48807,,"ECO 1 stage with new cells pulled only toward their loads: 203 cells added (10 hold buffers), 0 moved or removed; the router moves 353 released neighbours instead of 584; nets_rerouted 660"
+2026-12-21,eco1_first_nets,uncommitted,guillemot_cti,eco,0.0325,,0.0055,,0,,,"ECO 1 stage giving every released net first place in the detailed router: 667 nets changed, no gain; not kept"
+2026-12-21,eco1_bench_released,657090d,guillemot_cti,bench,,,,,,,,"the patched testbench's new cases on the released RTL: each fails where 0x0044 answers ERROR, as it must; again for the merged faults and resets runs at b6950e9"
+2026-12-21,eco1_signoff_record,9696c93,guillemot_cti_eco1,signoff,0.0382,,0.0071,0,0,48807,6670,"signoff run guillemot_cti_eco1 --record -j 6 in the main build: 28 passed (equiv and rtl prove all 6860 registers; frozen keeps ports pins pin order outline placement and clock tree; DRC 0; LVS; coverage 99.55/98.66; mutants 90/100; bench 168 112 21); failed levels (no partition run on this GDS in that build, so power 77.76 mW and IR 1.31% leave the partitions out) and goals nets_rerouted 660 of 400"
 2026-12-21,partition_release_main,9696c93,link_partition,signoff,0.0784,,0.0085,0,0,,3011,signoff run link_partition --release -j 6 in the main build: SIGNOFF PASS with 29 checks passed at the release bars; mutants 26 of 30 and 18 of 20 with the design's own bench alone; record within 2%
-2026-12-21,eco1_checks,9696c93,guillemot_cti_eco1,checks,0.0272,,0.0055,,,48807,,make eco1-checks in the main build on the ECO's top: scan shift through 60 chains and 22392 flops, reset state 201 controls none unknown (irq among them), hold buffers 4.76% (crossing 1.89 macro 0.30 scan 2.57; 4052 buffers), clk_core skew 44.5 ps insertion 414.4 ps, rx_clk 57.6 ps 265.8 ps, flat func SS +27.2 FF hold +5.5 shift SS +90.7 ps, SLVT 4.90%, utilization 0.690, channels as released; all pass
+2026-12-21,eco1_checks,9696c93,guillemot_cti_eco1,checks,0.0272,,0.0055,,,48807,,"make eco1-checks in the main build on the ECO's top: scan shift through 60 chains and 22392 flops, reset state 201 controls none unknown (irq among them), hold buffers 4.76% (crossing 1.89 macro 0.30 scan 2.57; 4052 buffers), clk_core skew 44.5 ps insertion 414.4 ps, rx_clk 57.6 ps 265.8 ps, flat func SS +27.2 FF hold +5.5 shift SS +90.7 ps, SLVT 4.90%, utilization 0.690, channels as released; all pass"
 2026-12-21,ci_eco1,d530c93,both,early_signoff,,,,,,,,.ci/run in a fresh clone of release 1.1 with an empty HOME: signoff-function bench-partition eco1-function (patches applied; unit bench; signoff guillemot_cti_eco1 --only lock design bench: 2 passed) place-partition equivalence-partition early check-floorplan all pass; 938 s; exit 0
 2026-12-21,release_1_1,d530c93,both,signoff,0.0382,,0.0071,0,0,48807,6670,make signoff SIGNOFF_FLAGS="-j 6" in a clean clone of release 1.1 with an empty build folder: release 1.0 rebuilt with routed DEFs 0c4a3f45 (top) and 819c3199 (partition) as recorded; ECO 1 final DEF 669689db with 203 cells added 0 moved 0 removed; every own check passes on the partition and both tops; unit bench passes; link_partition SIGNOFF PASS (28 passed); guillemot_cti SIGNOFF FAIL on mutants alone (25 of 30 with bar 26: ring_reader.v:55 and event_crc.v:35 undecided in time); guillemot_cti_eco1 SIGNOFF FAIL on goals alone (nets_rerouted 660 of 400; setup +38.2 hold +7.1 ps; 145.71 mW; IR 1.77%; mutants 27 of 30); lock not applicable in the clone; make handoff-eco1 builds and reads back every view; 152.6 min; exit 2
 2026-12-21,release_1_1_top,643d061,guillemot_cti,signoff,0.0367,,0.0071,0,0,48604,6644,signoff run guillemot_cti --release -j 6 with patience 2 in the clean clone of run release_1_1 on its build: SIGNOFF PASS with 29 checks passed (lock not applicable in the clone); mutants 26 of 30 (event_crc.v:35 set aside; ring_reader.v:55 survives as in release_1_0) and 20 of 20; setup +36.7 hold +7.1 ps; 145.65 mW; 59.2 min
@@ -112,3 +112,7 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,eco1_held_route,28b9405,guillemot_cti_eco1,eco,0.0324,,0.0055,0,0,,,make eco1-top in the main build (a9c2ebd gave the same DEF): 23 new cells moved from under held M2 wires; held route of 304 touched nets with every other wire held; 19 held nets released at 35 violations; 0 router antenna and wiring faults; 200 cells added 0 moved 0 removed; 323 nets routed again (signoff --only goals frozen on this DEF: nets_rerouted 323 of 400 and frozen pass); touched ends worst setup +45.9 hold +10.9 ps; final DEF 9e512a01
 2026-12-21,ci_held_route,28b9405,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition eco1-function place-partition equivalence-partition early check-floorplan all pass; 1029 s; exit 0
 2026-12-21,release_1_2,28b9405,both,signoff,0.0357,,0.0071,0,0,48804,6670,make signoff SIGNOFF_FLAGS="-j 6" in a clean clone of 28b9405 with an empty build folder and the locked limits beside it: release 1.0 rebuilt with routed DEFs 0c4a3f45 (top) and 819c3199 (partition) as recorded; ECO 1 final DEF 9e512a01 with 200 cells added 0 moved 0 removed and 323 nets routed again (19 held nets released); every own check passes on the partition and both tops; unit bench passes; link_partition SIGNOFF PASS (29 passed; lock judged); guillemot_cti SIGNOFF PASS (30 passed; mutants 26 of 30 and 20 of 20); guillemot_cti_eco1 SIGNOFF FAIL on goals alone (every goal passed incl. nets_rerouted 323 of 400; the pending row of that goal had nothing under it; setup +35.7 hold +7.1 ps; 145.72 mW; IR 1.77%; mutants 27 of 30); make handoff-eco1 builds and reads back every view; 149.4 min; exit 2
+2026-12-21,release_1_2_eco1,71ddbd1,guillemot_cti_eco1,signoff,,,,,,,,signoff run signoff/guillemot_cti_eco1.toml --release -j 6 on the build of run release_1_2 after the pending row went: stopped with the machine before a verdict; no result
+2026-12-21,release_1_2_final,7c52bba,both,signoff,0.0357,,0.0071,0,0,48804,6670,make signoff SIGNOFF_FLAGS="-j 6" in a clean clone of 7c52bba with an empty build folder and the locked limits beside it: release 1.0 rebuilt with routed DEFs 0c4a3f45 (top) and 819c3199 (partition) as recorded; ECO 1 final DEF 9e512a01 with 200 cells added 0 moved 0 removed and 323 nets routed again; every own check passes on the partition and both tops with the figures of run release_1_2; unit bench passes; link_partition SIGNOFF PASS (29); guillemot_cti SIGNOFF PASS (30; mutants 26 of 30); guillemot_cti_eco1 SIGNOFF PASS (31; goals nets_rerouted 323 of 400 cells_added 200 cells_removed 0; frozen equiv rtl lock pass; setup +35.7 hold +7.1 ps; 145.72 mW; IR 1.77%; mutants 27 of 30); make handoff-eco1 writes and reads back every view; 138 min; exit 0
+2026-12-21,ci_env_probe,7c52bba,both,early_signoff,,,,,,,,.ci/run in a fresh clone with every environment variable removed but HOME and PATH: the partition bench failed on missing cell models (FLOW_HOME unset); 377 s; exit 2; commit 0bb9f4d makes make stop at once on an unset FLOW_HOME
+2026-12-21,ci_release_1_2,7c52bba,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition eco1-function place-partition equivalence-partition early check-floorplan all pass; 923 s; exit 0
