@@ -116,3 +116,5 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,release_1_2_final,7c52bba,both,signoff,0.0357,,0.0071,0,0,48804,6670,make signoff SIGNOFF_FLAGS="-j 6" in a clean clone of 7c52bba with an empty build folder and the locked limits beside it: release 1.0 rebuilt with routed DEFs 0c4a3f45 (top) and 819c3199 (partition) as recorded; ECO 1 final DEF 9e512a01 with 200 cells added 0 moved 0 removed and 323 nets routed again; every own check passes on the partition and both tops with the figures of run release_1_2; unit bench passes; link_partition SIGNOFF PASS (29); guillemot_cti SIGNOFF PASS (30; mutants 26 of 30); guillemot_cti_eco1 SIGNOFF PASS (31; goals nets_rerouted 323 of 400 cells_added 200 cells_removed 0; frozen equiv rtl lock pass; setup +35.7 hold +7.1 ps; 145.72 mW; IR 1.77%; mutants 27 of 30); make handoff-eco1 writes and reads back every view; 138 min; exit 0
 2026-12-21,ci_env_probe,7c52bba,both,early_signoff,,,,,,,,.ci/run in a fresh clone with every environment variable removed but HOME and PATH: the partition bench failed on missing cell models (FLOW_HOME unset); 377 s; exit 2; commit 0bb9f4d makes make stop at once on an unset FLOW_HOME
 2026-12-21,ci_release_1_2,7c52bba,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition eco1-function place-partition equivalence-partition early check-floorplan all pass; 923 s; exit 0
+2026-12-21,release_1_2_record,de490f6,guillemot_cti_eco1,signoff,0.0357,,0.0071,0,0,48804,6670,signoff run signoff/guillemot_cti_eco1.toml --record -j 6 on the build of run release_1_2_final (--record is refused with --release): SIGNOFF PASS with 30 checks passed and record writing ECO 1's figures to runs/signoff.csv (setup 0.035735 hold 0.007051 ns; 145.715 mW; cell area 6669.68 um2); 49 min
+2026-12-21,ci_release_1_2_records,de490f6,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition eco1-function place-partition equivalence-partition early check-floorplan all pass; 922 s; exit 0

@@ -18,19 +18,19 @@ guillemot_cti,wire_length_um,704811
 guillemot_cti_eco1,bench_event_latency_cycles,21
 guillemot_cti_eco1,bench_event_period_cycles,168
 guillemot_cti_eco1,bench_readout_cycles,112
-guillemot_cti_eco1,cell_area_um2,6669.9
+guillemot_cti_eco1,cell_area_um2,6669.68
 guillemot_cti_eco1,core_area_um2,77970.6
 guillemot_cti_eco1,die_area_um2,79424.8
 guillemot_cti_eco1,excepted_endpoints,1402
 guillemot_cti_eco1,exceptions,14
-guillemot_cti_eco1,hold_slack_ns,0.007055
+guillemot_cti_eco1,hold_slack_ns,0.007051
 guillemot_cti_eco1,max_delays_ns,0.891
 guillemot_cti_eco1,period_ns,0.891
-guillemot_cti_eco1,power_mw,145.711
-guillemot_cti_eco1,setup_slack_ns,0.038166
+guillemot_cti_eco1,power_mw,145.715
+guillemot_cti_eco1,setup_slack_ns,0.035735
 guillemot_cti_eco1,synth_cells,22498
 guillemot_cti_eco1,timed_endpoints,33437
-guillemot_cti_eco1,wire_length_um,707842
+guillemot_cti_eco1,wire_length_um,708057
 link_partition,bench_event_latency_cycles,21
 link_partition,bench_event_period_cycles,168
 link_partition,bench_readout_cycles,112
