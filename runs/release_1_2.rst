@@ -198,6 +198,16 @@ top on that build (run ``release_1_2_eco1``) ended when its machine was
 stopped, before a verdict, so it counts for nothing; the run above replaced
 it.
 
+Sign-off's record
+-----------------
+
+``--record`` is refused together with ``--release``, so ECO 1's whole
+sign-off ran once more on the build above without the release bars and with
+``--record`` (run ``release_1_2_record``, commit de490f6, 49 minutes): SIGNOFF
+PASS with 30 checks passed, and ``runs/signoff.csv`` now holds the figures of
+the held route's top (setup 0.035735 ns, hold 0.007051 ns, 145.715 mW) in
+place of release 1.1's layout's.
+
 CI
 --
 
