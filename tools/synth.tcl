@@ -47,7 +47,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# A speed grade's constraints read the released ones in the folder beside
+# theirs, so the whole constraints folder may be read.
+set constraints_dir [file dirname [file dirname [file normalize $::env(SYNTH_SDC)]]]
+read_sdc -read_dir /opt/signoff -read_dir $constraints_dir $::env(SYNTH_SDC)
 
 # SYNTHESIS
 set out_dir $::env(SYNTH_DIR)
