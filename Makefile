@@ -29,6 +29,7 @@ include tb/bench.mk
 include model/model.mk
 include scripts/targets.mk
 include flow/handoff.mk
+include flow/grade_1g2.mk
 
 # SIGN-OFF
 SIGNOFF ?= signoff
@@ -46,9 +47,11 @@ early: early-partition early-top
 # PHY CAPTURE FROM THE PORT
 # Times rx_data from the rx_clk port with 0 and 350 ps of insertion on the
 # capture clock alone, at the slow and fast corners.
-PHY_CHECK_DIR = build/phy_check
-PHY_CHECK_NETLIST ?= build/link_partition/synth/link_partition.v
+PHY_CHECK_DIR = $(BUILD_DIR)/phy_check
+PHY_CHECK_NETLIST ?= $(BUILD_DIR)/link_partition/synth/link_partition.v
 PHY_CHECK_SPEF    ?=
+PHY_PERIOD_PS      ?= 2495
+PHY_UNCERTAINTY_PS ?= 74.9
 ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: check-phy-capture
@@ -62,6 +65,7 @@ check-phy-capture: $(PHY_CHECK_NETLIST)
 	done
 	@failed=0; for corner in SS FF; do \
 	  LIB_DIR=$(PHY_CHECK_DIR)/$$corner CORNER=$$corner NETLIST=$(PHY_CHECK_NETLIST) SPEF=$(PHY_CHECK_SPEF) \
+	    PHY_PERIOD_PS=$(PHY_PERIOD_PS) PHY_UNCERTAINTY_PS=$(PHY_UNCERTAINTY_PS) \
 	    sta -no_init -exit scripts/check_phy_capture.tcl > $(PHY_CHECK_DIR)/$$corner.log 2>&1 || failed=1; \
 	  grep -E "^FIGURE|^PHY CAPTURE" $(PHY_CHECK_DIR)/$$corner.log; \
 	done; exit $$failed

@@ -14,10 +14,15 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # The netlist is copied in by the stage recipe, so the stock flow is told not
 # to synthesize it (-o). The SDC is sourced from its own folder rather than
 # copied, because it sources its parts relative to itself.
+# A flow variant's settings stand in LEVEL$(CONFIG_SUFFIX)/config.mk, which
+# includes the level's own and sets only what differs.
+CONFIG_SUFFIX ?=
+level_configs = $(sort $(LAYOUT_DIR)/$(1)/config.mk $(LAYOUT_DIR)/$(1)$(CONFIG_SUFFIX)/config.mk)
+
 define orfs
 $(if $(ROUTER),,$(error ROUTER is not set: include tools/tools.mk first))
 $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LAYOUT_DIR)/$(1)/config.mk \
+  DESIGN_CONFIG=$(LAYOUT_DIR)/$(1)$(CONFIG_SUFFIX)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
   OPENROAD_EXE=$(ROUTER) NUM_CORES=$(LAYOUT_CORES) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
@@ -45,13 +50,14 @@ endef
 # PARTITION
 PARTITION_NETLIST ?= $(BUILD_DIR)/link_partition/synth/link_partition.v
 # The layout reads flow.sdc, the functional mode with the test pins left free
-PARTITION_SDC     ?= $(REPO_DIR)/constraints/link_partition/flow.sdc
+PARTITION_SDC     ?= $(REPO_DIR)/constraints/link_partition$(CONFIG_SUFFIX)/flow.sdc
 PARTITION_RESULTS  = $(BUILD_DIR)/link_partition/orfs/results/asap7/link_partition/base
 export PARTITION_NETLIST PARTITION_SDC
 
-PARTITION_FLOORPLAN_INPUTS = $(PARTITION_NETLIST) $(wildcard $(dir $(PARTITION_SDC))*.sdc) \
-  $(LAYOUT_DIR)/layout.mk $(LAYOUT_DIR)/link_partition/config.mk \
-  $(LAYOUT_DIR)/link_partition/pre_floorplan.tcl \
+PARTITION_FLOORPLAN_INPUTS = $(PARTITION_NETLIST) \
+  $(sort $(wildcard $(dir $(PARTITION_SDC))*.sdc $(REPO_DIR)/constraints/link_partition/*.sdc)) \
+  $(LAYOUT_DIR)/layout.mk $(call level_configs,link_partition) \
+  $(wildcard $(LAYOUT_DIR)/link_partition$(CONFIG_SUFFIX)/*.tcl) \
   $(addprefix $(LAYOUT_DIR)/scripts/,check_constraints.tcl partition_outline.tcl \
     scan_common.tcl scan_swap.tcl partition_pins.tcl partition_macros.tcl check_macros.tcl \
     partition_ties.tcl partition_pdn.tcl check_power.tcl)
@@ -151,12 +157,12 @@ PARTITION_VIEWS_DONE = $(BUILD_DIR)/link_partition/views.done
 $(PARTITION_VIEWS_DONE): $(PARTITION_VIEW_INPUT) $(BUILD_DIR)/link_partition/views.stage \
   $(addprefix $(LAYOUT_DIR)/scripts/,write_views.tcl read_corner.tcl)
 	rm -rf $(PARTITION_VIEWS).new && mkdir -p $(PARTITION_VIEWS).new/sdc
-	cp $(dir $(PARTITION_SDC))*.sdc $(PARTITION_VIEWS).new/sdc/
-	sed -i '/^ *set_driving_cell/d' $(PARTITION_VIEWS).new/sdc/*.sdc
+	cp -r $(sort $(REPO_DIR)/constraints/link_partition $(patsubst %/,%,$(dir $(PARTITION_SDC)))) $(PARTITION_VIEWS).new/sdc/
+	sed -i '/^ *set_driving_cell/d' $(PARTITION_VIEWS).new/sdc/*/*.sdc
 	for corner in slow typical fast; do \
 	  DESIGN_DB=$(PARTITION_VIEW_DB) VIEW_SPEF="$(PARTITION_VIEW_SPEF)" \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_VIEWS).new \
-	    VIEW_SDC=$(PARTITION_VIEWS).new/sdc/$(notdir $(PARTITION_SDC)) \
+	    VIEW_SDC=$(PARTITION_VIEWS).new/sdc/$(notdir $(patsubst %/,%,$(dir $(PARTITION_SDC))))/$(notdir $(PARTITION_SDC)) \
 	    $(ROUTER) -exit $(LAYOUT_DIR)/scripts/write_views.tcl || exit 1; \
 	done
 	mkdir -p $(PARTITION_VIEWS)
@@ -166,14 +172,15 @@ $(PARTITION_VIEWS_DONE): $(PARTITION_VIEW_INPUT) $(BUILD_DIR)/link_partition/vie
 
 # TOP
 TOP_NETLIST ?= $(BUILD_DIR)/guillemot_cti/synth/guillemot_cti.v
-TOP_SDC     ?= $(REPO_DIR)/constraints/guillemot_cti/flow.sdc
+TOP_SDC     ?= $(REPO_DIR)/constraints/guillemot_cti$(CONFIG_SUFFIX)/flow.sdc
 TOP_RESULTS  = $(BUILD_DIR)/guillemot_cti/orfs/results/asap7/guillemot_cti/base
 PARTITION_GDS = $(BUILD_DIR)/link_partition/route/link_partition.gds
 export TOP_NETLIST TOP_SDC PARTITION_VIEWS PARTITION_GDS
 
-TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) \
+TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) \
+  $(sort $(wildcard $(dir $(TOP_SDC))*.sdc $(REPO_DIR)/constraints/guillemot_cti/*.sdc)) \
   $(addprefix $(PARTITION_VIEWS)/,link_partition.lef link_partition_slow.lib link_partition_fast.lib) \
-  $(LAYOUT_DIR)/layout.mk $(LAYOUT_DIR)/guillemot_cti/config.mk \
+  $(LAYOUT_DIR)/layout.mk $(call level_configs,guillemot_cti) \
   $(LAYOUT_DIR)/guillemot_cti/pre_floorplan.tcl \
   $(addprefix $(LAYOUT_DIR)/scripts/,check_constraints.tcl top_outline.tcl scan_common.tcl \
     scan_swap.tcl top_pins.tcl top_macros.tcl check_macros.tcl top_pdn.tcl check_power.tcl)
@@ -233,7 +240,7 @@ $(BUILD_DIR)/guillemot_cti/place/timing.log: $(BUILD_DIR)/guillemot_cti/place/gu
 
 # CHECKS
 FLOORPLAN_CHECK = $(LAYOUT_DIR)/../scripts/check_floorplan.tcl
-check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(LAYOUT_DIR)/$(1)/config.mk \
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG="$(call level_configs,$(1))" \
   CHECK_LEFS=$(PARTITION_VIEWS)/link_partition.lef \
   $(ROUTER) -exit $(FLOORPLAN_CHECK)
 
@@ -264,11 +271,11 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 route-top: $(BUILD_DIR)/guillemot_cti/route/guillemot_cti.def
 
 early-partition: $(PARTITION_DEF)
-	$(SIGNOFF) run $(REPO_DIR)/signoff/link_partition.toml -j $(LAYOUT_CORES) \
+	$(SIGNOFF) run $(REPO_DIR)/signoff/link_partition$(CONFIG_SUFFIX).toml -j $(LAYOUT_CORES) \
 	  --out $(BUILD_DIR)/link_partition/early --early $<
 
 early-top: $(TOP_EARLY_INPUT)
-	$(SIGNOFF) run $(REPO_DIR)/signoff/guillemot_cti.toml -j $(LAYOUT_CORES) \
+	$(SIGNOFF) run $(REPO_DIR)/signoff/guillemot_cti$(CONFIG_SUFFIX).toml -j $(LAYOUT_CORES) \
 	  --out $(BUILD_DIR)/guillemot_cti/early --early $<
 
 # Both levels are checked before the target fails, so one run shows every

@@ -12,7 +12,12 @@ sha256sum $(1) > $@.tmp && (cmp -s $@.tmp $@ || mv $@.tmp $@); rm -f $@.tmp
 endef
 
 SYNTH_TOOL_FILES = $(REPO_DIR)/tools/tools.mk $(REPO_DIR)/tools/synth.tcl $(SYNTH_MK_DIR)/synth.mk
-COMMON_RTL = $(sort $(wildcard rtl/common/*.v))
+
+# A flow variant, such as a speed grade, reads a patched copy of the RTL and
+# its own constraints folder beside the released one.
+RTL_DIR       ?= rtl
+CONFIG_SUFFIX ?=
+COMMON_RTL = $(sort $(wildcard $(RTL_DIR)/common/*.v))
 
 # Synthesis reads the functional mode. The layout reads flow.sdc, which
 # leaves the test pins free.
@@ -20,14 +25,15 @@ COMMON_RTL = $(sort $(wildcard rtl/common/*.v))
 # PARTITION
 PARTITION_TOP        = link_partition
 PARTITION_SYNTH_DIR  = $(BUILD_DIR)/link_partition/synth
-PARTITION_SYNTH_SDC  = constraints/link_partition/func.sdc
-PARTITION_RTL        = $(COMMON_RTL) $(sort $(wildcard rtl/partition/*.v))
+PARTITION_SYNTH_SDC  = constraints/link_partition$(CONFIG_SUFFIX)/func.sdc
+PARTITION_SDC_FILES  = $(sort $(wildcard constraints/link_partition/*.sdc constraints/link_partition$(CONFIG_SUFFIX)/*.sdc))
+PARTITION_RTL        = $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/partition/*.v))
 PARTITION_MACROS     = fakeregfile_64x64
 PARTITION_BLACKBOXES =
 PARTITION_PARAMETERS =
 
 $(BUILD_DIR)/link_partition/synth.sha: FORCE
-	$(call synth_stamp,$(PARTITION_RTL) $(wildcard constraints/link_partition/*.sdc) $(SYNTH_TOOL_FILES))
+	$(call synth_stamp,$(PARTITION_RTL) $(PARTITION_SDC_FILES) $(SYNTH_TOOL_FILES))
 
 $(PARTITION_SYNTH_DIR)/link_partition.v: $(BUILD_DIR)/link_partition/synth.sha
 	$(call synthesize,PARTITION)
@@ -53,14 +59,15 @@ synth-partition-three-links:
 # The partitions are black boxes here. Their own netlists are built above.
 TOP_TOP        = guillemot_cti
 TOP_SYNTH_DIR  = $(BUILD_DIR)/guillemot_cti/synth
-TOP_SYNTH_SDC  = constraints/guillemot_cti/func.sdc
-TOP_RTL        = $(COMMON_RTL) $(sort $(wildcard rtl/partition/*.v)) $(sort $(wildcard rtl/top/*.v))
+TOP_SYNTH_SDC  = constraints/guillemot_cti$(CONFIG_SUFFIX)/func.sdc
+TOP_SDC_FILES  = $(sort $(wildcard constraints/guillemot_cti/*.sdc constraints/guillemot_cti$(CONFIG_SUFFIX)/*.sdc))
+TOP_RTL        = $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/partition/*.v)) $(sort $(wildcard $(RTL_DIR)/top/*.v))
 TOP_MACROS     = fakeregfile_128x64
 TOP_BLACKBOXES = link_partition
 TOP_PARAMETERS =
 
 $(BUILD_DIR)/guillemot_cti/synth.sha: FORCE
-	$(call synth_stamp,$(TOP_RTL) $(wildcard constraints/guillemot_cti/*.sdc) $(SYNTH_TOOL_FILES))
+	$(call synth_stamp,$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_TOOL_FILES))
 
 $(TOP_SYNTH_DIR)/guillemot_cti.v: $(BUILD_DIR)/guillemot_cti/synth.sha
 	$(call synthesize,TOP)

@@ -4,13 +4,17 @@
 set level $::env(CHECK_LEVEL)
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set config [dict create]
-set channel [open $::env(CHECK_CONFIG)]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set config $name $value
+# A flow variant's config.mk follows the one that it includes, so later
+# files override earlier ones.
+foreach file $::env(CHECK_CONFIG) {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set config $name $value
+    }
   }
+  close $channel
 }
-close $channel
 
 set failures 0
 proc figure {name value {limit ""} {ok 1}} {

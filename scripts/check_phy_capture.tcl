@@ -24,8 +24,11 @@ read_verilog $netlist
 link_design link_partition
 
 # PHY CLOCK AND DATA
-create_clock -name rx_clk -period 2495 [get_ports rx_clk]
-set_clock_uncertainty -setup 74.9 [get_clocks rx_clk]
+set period [expr {[info exists ::env(PHY_PERIOD_PS)] ? $::env(PHY_PERIOD_PS) : 2495}]
+set uncertainty [expr {[info exists ::env(PHY_UNCERTAINTY_PS)] ? $::env(PHY_UNCERTAINTY_PS) : 74.9}]
+puts "rx_clk period $period ps, setup uncertainty $uncertainty ps"
+create_clock -name rx_clk -period $period [get_ports rx_clk]
+set_clock_uncertainty -setup $uncertainty [get_clocks rx_clk]
 set_clock_uncertainty -hold 8 [get_clocks rx_clk]
 set_input_delay -clock rx_clk -network_latency_included -max 1000 [get_ports rx_data*]
 set_input_delay -clock rx_clk -network_latency_included -min 150 [get_ports rx_data*]

@@ -1,13 +1,19 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
 
 from netlist import read_modules
 
-PERIODS_NS = {"clk_core": 0.891, "rx_clk": 2.495, "hclk": 4.0}
+# A speed grade sets its own periods in the environment
+PERIODS_NS = {
+    "clk_core": float(os.environ.get("CHECK_CORE_PERIOD_NS", "0.891")),
+    "rx_clk": float(os.environ.get("CHECK_RX_PERIOD_NS", "2.495")),
+    "hclk": 4.0,
+}
 RESET_PORTS = re.compile(r"^(core_rst_n|rx_rst_n(_\d+)?|hresetn)$")
 IDLE_HIGH = {"hready"}
 

@@ -10,6 +10,11 @@ CHECK_RECORD ?= $(REPO_DIR)/runs/checks
 CHECK_STAGE  ?= place
 CHECK_LEVELS  = link_partition guillemot_cti
 
+# The clock periods of the reset-state simulation
+CHECK_CORE_PERIOD_NS ?= 0.891
+CHECK_RX_PERIOD_NS   ?= 2.495
+export CHECK_CORE_PERIOD_NS CHECK_RX_PERIOD_NS
+
 CHECK_DEF_link_partition ?= $(BUILD_DIR)/link_partition/$(CHECK_STAGE)/link_partition.def
 CHECK_DEF_guillemot_cti  ?= $(BUILD_DIR)/guillemot_cti/$(CHECK_STAGE)/guillemot_cti.def
 check_env = LAYOUT_DIR=$(LAYOUT_DIR) CHECK_LEVEL=$(1) CHECK_DEF=$(CHECK_DEF_$(1)) \
@@ -81,7 +86,7 @@ check-reset-state: check-netlists $(CHECK_CELLS)/cells.f
 
 # HOLD BUFFERS
 # Paths are classed under flow.sdc, the constraints that hold repair used.
-hold_buffers_level = $(call check_env,$(1)) CHECK_SDC=$(REPO_DIR)/constraints/$(1)/flow.sdc \
+hold_buffers_level = $(call check_env,$(1)) CHECK_SDC=$(REPO_DIR)/constraints/$(1)$(CONFIG_SUFFIX)/flow.sdc \
   $(ROUTER) -threads $(TOOL_THREADS) -exit $(CHECKS_DIR)/check_hold_buffers.tcl \
   > $(CHECK_BUILD)/hold_buffers_$(1).log 2>&1; \
   result=$$?; grep -E "^(FIGURE|  |note|HOLD|no database)" $(CHECK_BUILD)/hold_buffers_$(1).log \
@@ -109,7 +114,7 @@ CHECK_SPEF_link_partition ?=
 clock_tree_env_link_partition = $(call check_env,link_partition) CHECK_DATABASE=$(CHECK_DEF_link_partition) \
   CHECK_SPEF=$(CHECK_SPEF_link_partition)
 clock_tree_env_guillemot_cti = $(flat_env) CHECK_LEVEL=guillemot_cti CHECK_DATABASE=$(FLAT_TOP_NETLIST)
-clock_tree_level = $(clock_tree_env_$(1)) CHECK_SDC=$(REPO_DIR)/constraints/$(1)/func.sdc \
+clock_tree_level = $(clock_tree_env_$(1)) CHECK_SDC=$(REPO_DIR)/constraints/$(1)$(CONFIG_SUFFIX)/func.sdc \
   $(ROUTER) -threads $(TOOL_THREADS) -exit $(CHECKS_DIR)/check_clock_tree.tcl \
   > $(CHECK_BUILD)/clock_tree_$(1).log 2>&1; \
   result=$$?; grep -E "^(FIGURE|  |note|no |CLOCK)" $(CHECK_BUILD)/clock_tree_$(1).log \
@@ -128,7 +133,7 @@ check-flat-timing:
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    log=$(CHECK_BUILD)/flat_timing/$${mode}_$$corner.log; \
-	    $(flat_env) FLAT_MODE=$$mode CHECK_CORNER=$$corner FLAT_SDC_DIR=$(REPO_DIR)/constraints/guillemot_cti \
+	    $(flat_env) FLAT_MODE=$$mode CHECK_CORNER=$$corner FLAT_SDC_DIR=$(REPO_DIR)/constraints/guillemot_cti$(CONFIG_SUFFIX) \
 	      $(ROUTER) -threads $(TOOL_THREADS) -exit $(CHECKS_DIR)/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(FIGURE|  |note|no |FLAT)" $$log | tee -a $(CHECK_RECORD)/flat_timing.txt; \
 	  done; \

@@ -1,0 +1,1 @@
+include $(LAYOUT_DIR)/guillemot_cti/config.mk
