@@ -70,24 +70,26 @@ check-phy-capture: $(PHY_CHECK_NETLIST)
 	  grep -E "^FIGURE|^PHY CAPTURE" $(PHY_CHECK_DIR)/$$corner.log; \
 	done; exit $$failed
 
-# The test command of CI. The partition testbench runs beside the top's,
+# The test command of CI. The partition testbench runs beside the top's, the
+# speed grade's configurations check their design and testbench,
 # and the top is placed on views of the placed partition, so CI neither
 # routes nor builds clock trees.
 ci-test:
-	$(MAKE) signoff-function bench-partition eco1-function place-partition equivalence-partition early \
-	  check-floorplan PARTITION_VIEW_STAGE=place
+	$(MAKE) signoff-function bench-partition eco1-function grade-1g2-function place-partition \
+	  equivalence-partition early check-floorplan PARTITION_VIEW_STAGE=place
 
 # ECO 1 in CI: the patches applied to a copy, then its design and testbench
 eco1-function: eco1-unit-bench
 	$(SIGNOFF) run signoff/guillemot_cti_eco1.toml --only lock,design,bench
 
 # Every level from a clean checkout to GDS and through the top's ECO stage,
-# ECO 1 on release 1.0's final top, the own checks on the final levels and
-# on the ECO's top, the whole sign-off of each configuration with the
-# release bars, one after the other, and last the hand-off views of the
-# partition and of the ECO's top. Every step runs before the target fails,
-# so one run shows every miss. SIGNOFF_FLAGS passes options to every run,
-# such as --record after a change that moves the recorded figures.
+# ECO 1 on release 1.0's final top and the speed grade's two levels, the own
+# checks on the final levels, on the ECO's top and on the grade, the whole
+# sign-off of each configuration with the release bars, one after the other,
+# and last the hand-off views of the partition, of the ECO's top and of the
+# grade. Every step runs before the target fails, so one run shows every
+# miss. SIGNOFF_FLAGS passes options to every run, such as --record after a
+# change that moves the recorded figures.
 SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = check-scan-shift check-reset-state check-hold-buffers check-clock-tree \
   check-flat-timing check-cell-mix check-floorplan check-phy-capture
@@ -106,21 +108,36 @@ check-routed: final-top final-partition
 	    PHY_CHECK_SPEF=$(PARTITION_FINAL_DIR)/link_partition.spef || status=1; \
 	done; exit $$status
 
-SIGNOFF_CONFIGS = link_partition guillemot_cti guillemot_cti_eco1
+# LAYOUTS
+# The released levels with ECO 1 and the grade's levels are built side by
+# side, each make on its own four threads, with a log each in build/.
+.PHONY: layouts layouts-released
+layouts: final-top final-partition
+layouts-released: layouts
+	$(MAKE) eco1-top eco1-synth
 
-signoff: final-top final-partition
-	status=0; \
-	$(MAKE) eco1-top eco1-synth || status=1; \
-	for def in $(TOP_FINAL_DIR)/guillemot_cti.def $(ECO1_FINAL_DIR)/guillemot_cti.def; do \
+SIGNOFF_CONFIGS = link_partition guillemot_cti guillemot_cti_eco1 link_partition_1g2 guillemot_cti_1g2
+BUMP_CHECK_DEFS = $(TOP_FINAL_DIR)/guillemot_cti.def $(ECO1_FINAL_DIR)/guillemot_cti.def \
+  $(GRADE_DIR)/guillemot_cti/final/guillemot_cti.def
+
+signoff:
+	status=0; mkdir -p $(BUILD_DIR); \
+	$(MAKE) layouts-released > $(BUILD_DIR)/layouts_released.log 2>&1 & released=$$!; \
+	$(MAKE) grade-1g2-layouts > $(BUILD_DIR)/layouts_grade_1g2.log 2>&1 & grade=$$!; \
+	wait $$released || { tail -20 $(BUILD_DIR)/layouts_released.log; status=1; }; \
+	wait $$grade || { tail -20 $(BUILD_DIR)/layouts_grade_1g2.log; status=1; }; \
+	for def in $(BUMP_CHECK_DEFS); do \
 	  python3 scripts/bump_sources.py $$def | cmp -s - signoff/guillemot_cti.bumps.toml \
 	    || { echo "The bump array does not match $$def: run make bumps"; status=1; }; \
 	done; \
 	$(MAKE) check-routed || status=1; \
 	$(MAKE) eco1-checks eco1-unit-bench || status=1; \
+	$(MAKE) grade-1g2-check-routed || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --release $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) handoff-eco1 || status=1; \
+	$(MAKE) grade-1g2-handoff || status=1; \
 	exit $$status
 
 help:

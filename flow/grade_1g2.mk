@@ -8,7 +8,14 @@
 GRADE_DIR     = $(BUILD_DIR)/1g2
 GRADE_PATCHES = eco/eco1_rtl.patch eco/eco1_tb.patch $(wildcard eco/grade_1g2_rtl.patch) eco/grade_1g2_tb.patch
 
+# The released make exports its own netlist, constraint and final folders,
+# so the grade names its own.
 GRADE_SETTINGS = BUILD_DIR=$(GRADE_DIR) CONFIG_SUFFIX=_1g2 RTL_DIR=$(GRADE_DIR)/rtl \
+  PARTITION_NETLIST=$(GRADE_DIR)/link_partition/synth/link_partition.v \
+  PARTITION_SDC=$(REPO_DIR)/constraints/link_partition_1g2/flow.sdc \
+  TOP_NETLIST=$(GRADE_DIR)/guillemot_cti/synth/guillemot_cti.v \
+  TOP_SDC=$(REPO_DIR)/constraints/guillemot_cti_1g2/flow.sdc \
+  PARTITION_FINAL_DIR=$(GRADE_DIR)/link_partition/final TOP_FINAL_DIR=$(GRADE_DIR)/guillemot_cti/final \
   CHECK_RECORD=$(REPO_DIR)/runs/checks/1g2 \
   CHECK_CORE_PERIOD_NS=0.8316 CHECK_RX_PERIOD_NS=2.3287 \
   PHY_PERIOD_PS=2328.7 PHY_UNCERTAINTY_PS=69.9 BENCH_PERIOD_NS=0.8316

@@ -20,20 +20,24 @@ HANDOFF_SCRIPT_FILES = $(LAYOUT_DIR)/handoff.mk $(LAYOUT_DIR)/scripts/read_corne
   $(addprefix $(HANDOFF_SCRIPTS)/,handoff_abstract.tcl handoff_lef.py handoff_libraries.tcl handoff_views.tcl \
     handoff_hold.tcl handoff_clock_insertion.tcl check_hold_buffers.tcl read_level.tcl read_flat.tcl)
 handoff_inputs = $(addprefix $(2)/$(1).,odb def v gds spef sdc) \
-  $(wildcard $(REPO_DIR)/constraints/$(1)/*.sdc) $(HANDOFF_SCRIPT_FILES)
+  $(sort $(wildcard $(REPO_DIR)/constraints/$(1)/*.sdc $(REPO_DIR)/constraints/$(1)$(CONFIG_SUFFIX)/*.sdc)) \
+  $(HANDOFF_SCRIPT_FILES)
 
 # Every file a level hands off. The target fails if one is missing or empty.
 handoff_files = $(1).gds $(1).v $(1)_pg.v $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
   $(1).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc sdc/$(mode).sdc) $(1)_hold.rpt \
   $(if $(filter guillemot_cti,$(1)),$(1)_clock_insertion.rpt)
 
-# $(call handoff_level,LEVEL,FINAL_DIR) writes every view of LEVEL. The
+# $(call handoff_level,LEVEL,FINAL_DIR) writes every view of LEVEL. A flow
+# variant's SDC sources the released parts from the folder beside its own,
+# so that folder is copied beside sdc/. The
 # sessions run one after the other, and each writes a log in the work folder.
 define handoff_level
 rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 mkdir -p $(HANDOFF_DIR)/$(1)/sdc $(HANDOFF_WORK)/$(1)
 cp $(2)/$(1).gds $(2)/$(1).v $(2)/$(1).spef $(HANDOFF_DIR)/$(1)/
-cp $(REPO_DIR)/constraints/$(1)/*.sdc $(HANDOFF_DIR)/$(1)/sdc/
+cp $(REPO_DIR)/constraints/$(1)$(CONFIG_SUFFIX)/*.sdc $(HANDOFF_DIR)/$(1)/sdc/
+$(if $(CONFIG_SUFFIX),cp -r $(REPO_DIR)/constraints/$(1) $(HANDOFF_DIR)/$(1)/)
 sed '/^ *set_driving_cell/d' $(2)/$(1).sdc > $(HANDOFF_WORK)/$(1)/$(1).sdc
 export HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/$(1).odb HANDOFF_SPEF=$(2)/$(1).spef \
   HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_WORK_DIR=$(HANDOFF_WORK)/$(1) \
