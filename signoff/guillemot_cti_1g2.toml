@@ -50,7 +50,6 @@ output_ns = [-0.04, 0.3]
 name = "rx_data*"
 modes = ["shift"]
 input_ns = [0.15, 1.0]
-against = "pin"
 
 [[timing.port]]
 name = "ring_*"

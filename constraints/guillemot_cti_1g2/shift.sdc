@@ -11,7 +11,9 @@ source $released_dir/derates.sdc
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-source $sdc_dir/phy.sdc
+# Shift mode keeps the released PHY budget, counted from the mean clock
+# arrival at the registers.
+source $released_dir/phy.sdc
 source $sdc_dir/ring.sdc
 source $released_dir/ahb.sdc
 source $released_dir/strobe.sdc
