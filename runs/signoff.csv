@@ -47,3 +47,19 @@ link_partition,setup_slack_ns,0.078374
 link_partition,synth_cells,16858
 link_partition,timed_endpoints,17132
 link_partition,wire_length_um,107506
+link_partition_1g2,bench_event_latency_cycles,21
+link_partition_1g2,bench_event_period_cycles,168
+link_partition_1g2,bench_readout_cycles,112
+link_partition_1g2,cell_area_um2,2985.36
+link_partition_1g2,core_area_um2,6878.14
+link_partition_1g2,die_area_um2,7263.29
+link_partition_1g2,excepted_endpoints,5676
+link_partition_1g2,exceptions,8
+link_partition_1g2,hold_slack_ns,0.0082
+link_partition_1g2,max_delays_ns,0.8316
+link_partition_1g2,period_ns,0.8316
+link_partition_1g2,power_mw,17.46
+link_partition_1g2,setup_slack_ns,0.152143
+link_partition_1g2,synth_cells,16834
+link_partition_1g2,timed_endpoints,17132
+link_partition_1g2,wire_length_um,106405
