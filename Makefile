@@ -145,19 +145,20 @@ help:
 	@echo "     synth-top | place-top | route-top | early | check-floorplan | check-routed | ci-test | signoff"
 
 # LAYOUT PICTURES
-# The routed levels drawn from their DEFs into doc/layout/, for the README.
+# The routed levels drawn from their DEFs into doc/layout/, for the README,
+# with the flow variant's suffix in a variant's file names.
 # The pictures are generated files, committed with this target.
 PICTURE_DIR = doc/layout
 .PHONY: pictures
 pictures: final-top final-partition
 	mkdir -p $(PICTURE_DIR)
 	PICTURE_DEF=$(PARTITION_FINAL_DIR)/link_partition.def PICTURE_RESOLUTION=0.2 \
-	  PICTURE_PNG=$(PICTURE_DIR)/partition_routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/scripts/save_picture.tcl > build/pictures_partition.log 2>&1
+	  PICTURE_PNG=$(PICTURE_DIR)/partition$(CONFIG_SUFFIX)_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/scripts/save_picture.tcl > $(BUILD_DIR)/pictures_partition.log 2>&1
 	PICTURE_DEF=$(TOP_FINAL_DIR)/guillemot_cti.def PICTURE_RESOLUTION=0.5 \
 	  PICTURE_LEFS=$(PARTITION_VIEWS)/link_partition.lef \
-	  PICTURE_PNG=$(PICTURE_DIR)/top_routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/scripts/save_picture.tcl > build/pictures_top.log 2>&1
+	  PICTURE_PNG=$(PICTURE_DIR)/top$(CONFIG_SUFFIX)_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/scripts/save_picture.tcl > $(BUILD_DIR)/pictures_top.log 2>&1
 
 # BUMP ARRAY
 # The top's feed points for sign-off, generated and committed; the script

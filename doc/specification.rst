@@ -547,6 +547,72 @@ enable and the scan link that the new flops join. The ECO's sign-off
 configuration holds these as goals: at most 250 cells added, none removed
 and at most 400 nets rerouted.
 
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade is release 1.2's function (release 1.0's RTL with ECO 1's
+patch) laid out again from synthesis to GDS at both levels, with every clock
+that is locked to the crossing rate 30/28 faster. It serves a crossing clock
+of up to 42.94 MHz, or keeps 7% margin at 40.079 MHz. Modules, instances,
+ports, modes and SDC clock names are the released ones, and the sign-off
+configurations are ``link_partition_1g2`` and ``guillemot_cti_1g2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Released
+     - Grade
+   * - ``clk_core``
+     - 0.891 ns, setup uncertainty 26.8 ps
+     - 0.8316 ns (1,202.5 MHz), 25.0 ps
+   * - ``rx_clk``
+     - 2.495 ns, 74.9 ps
+     - 2.3287 ns (429.4 MHz), 69.9 ps
+   * - ``hclk``
+     - 4.0 ns
+     - 4.0 ns
+   * - test clock (shift)
+     - 5.0 ns
+     - 5.0 ns
+
+Hold uncertainty stays 8 ps, and the core-to-rx ratio stays 28:10. Interface
+budgets stay in nanoseconds, so the internal side of each port shrinks with
+the core period:
+
+- ``rx_data`` keeps 1.0 ns maximum and 0.15 ns minimum, but is timed from
+  ``rx_clk`` at the partition's pin, since the PHY launches the data with its
+  clock. The ``rx_clk`` tree's insertion then counts for setup and against
+  hold at the falling-edge capture flops. Shift mode keeps the released
+  reference.
+- ``ring_ready`` arrives at 0.432 ns, because the cluster finder keeps its
+  0.4 ns. Its side of the path shrinks from 0.491 ns.
+- The ring outputs keep 0.4 ns and the neighbour's 30 ps of hold, the AHB
+  ports 2.2 and 2.0 ns, ``crossing_zero`` 0.36 and 0.05 ns.
+- Crossings, resets and the test pins are bounded to one core period,
+  0.8316 ns. The layout bounds ``core_rst_n`` 150 ps tighter, as released.
+- The partition's ports toward the top keep 0.32 ns for inputs and 0.25 ns for
+  outputs, because the top's share of those paths is cells and wire, which the
+  faster clock does not shorten. The partition keeps 487 ps from an input pin
+  to its register and 557 ps from its clock to an output pin.
+
+The macros' power scales with the clock, to 2.15 mW a bank and 1.08 mW a
+deskew buffer. Cycle targets stay at 168 cycles an event, 112 for readout and
+24 for latency.
+
+Skew is the one requirement in absolute time that the testbench counts in
+blocks. 120 ns is 51.5 rx blocks at the grade. The grade's testbench patch
+(``eco/grade_1g2_tb.patch``) widens the released skew run and changes nothing
+else: the earliest and latest links share a quad, send with no bit offset and
+stand 52 blocks apart (121.1 ns), and the run prints the skew that it built.
+The skip threshold is 56 words (``SKIP_WORDS`` in ``align_controller``).
+
+The grade drops into the same chip. The partition's outline (60.588 x
+119.880 um), its pins, macro places and power grid, the top's outline,
+partition places, channels, layer ranges, macro places and bump array are the
+released ones. The grade's layout settings include the released ones and
+set only what differs.
+
 Known weaknesses
 ----------------
 
@@ -571,6 +637,12 @@ closed.
   that it needs does not exist, and only 4 is supported.
 - A link that misses the orbit marker by its arming delay waits a whole orbit,
   while the other links overflow and the controller realigns again.
+- The skew run shows such a first alignment on some seeds (3 among them): a
+  link that has not locked by the first marker misses it, the earliest link's
+  buffer fills to 64 words while it waits, and the controller realigns and
+  recovers. The released 47-block run does the same on those seeds. A probe
+  inside the design found it. The testbench checks only that the first event
+  delivered is a marker event, so it does not count the lost alignment.
 - In shift mode the reset bypass carries ``core_rst_n`` from the top's port
   into partition 0 and on to its read masks, a path that sign-off does not see
   because it times the partitions by their views. Left at the 891 ps bound,
