@@ -62,3 +62,15 @@ grade-1g2-function: $(GRADE_DIR)/sources.done
 	for config in link_partition_1g2 guillemot_cti_1g2; do \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench --out $(GRADE_DIR)/function/$$config || status=1; \
 	done; exit $$status
+
+# RELEASED PIN PLACES
+# The grade's pins stand where release 1.0's are. The two place lists are
+# generated from release 1.0's final DEFs and committed.
+.PHONY: grade-1g2-pins
+grade-1g2-pins: final-partition final-top
+	for level in link_partition guillemot_cti; do \
+	  def=$(BUILD_DIR)/$$level/final/$$level.def; \
+	  python3 scripts/pins_from_def.py $$def \
+	    --source "release 1.0's $$level, DEF sha256 $$(sha256sum $$def | cut -c1-8)" \
+	    > $(LAYOUT_DIR)/$${level}_1g2/released_pins.tcl || exit 1; \
+	done

@@ -181,7 +181,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) \
   $(sort $(wildcard $(dir $(TOP_SDC))*.sdc $(REPO_DIR)/constraints/guillemot_cti/*.sdc)) \
   $(addprefix $(PARTITION_VIEWS)/,link_partition.lef link_partition_slow.lib link_partition_fast.lib) \
   $(LAYOUT_DIR)/layout.mk $(call level_configs,guillemot_cti) \
-  $(LAYOUT_DIR)/guillemot_cti/pre_floorplan.tcl \
+  $(sort $(LAYOUT_DIR)/guillemot_cti/pre_floorplan.tcl $(wildcard $(LAYOUT_DIR)/guillemot_cti$(CONFIG_SUFFIX)/*.tcl)) \
   $(addprefix $(LAYOUT_DIR)/scripts/,check_constraints.tcl top_outline.tcl scan_common.tcl \
     scan_swap.tcl top_pins.tcl top_macros.tcl check_macros.tcl top_pdn.tcl check_power.tcl)
 TOP_PLACE_INPUTS = $(BUILD_DIR)/guillemot_cti/floorplan.sha \

@@ -103,6 +103,29 @@ proc clock_ancestor {inst levels} {
   return $net
 }
 
+proc fanout_clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[register $inst]} {
+      lappend sinks $iterm
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend sinks {*}[fanout_clock_sinks [$output getNet]]
+        }
+      }
+    }
+    if {[llength $sinks] > 0} {
+      break
+    }
+  }
+  return $sinks
+}
+
 proc arrival {iterm} {
   return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
 }
@@ -273,6 +296,55 @@ foreach gate_name $::macro_gates {
     foreach inst [concat [list $gate] $buffers] {
       $inst setDoNotTouch 1
     }
+  }
+}
+
+# USEFUL SKEW
+# Where a flow variant names clock gates in CLOCK_DELAY_GATES, each gate's
+# whole branch is clocked later by a chain of CLOCK_DELAY_CELLS between the
+# gate and the branch. Paths into the branch gain that time, and paths out of
+# it lose it. The chain is a clock net and is kept from the later repairs.
+if {[info exists ::env(CLOCK_DELAY_GATES)] && $::env(CLOCK_DELAY_GATES) ne ""} {
+  estimate_parasitics -placement
+  set micron [$block getDbUnitsPerMicron]
+  foreach gate_name $::env(CLOCK_DELAY_GATES) {
+    set gate [$block findInst $gate_name]
+    if {$gate == "NULL"} {
+      utl::error FLW 982 "No clock gate $gate_name for CLOCK_DELAY_GATES"
+    }
+    set sink [lindex [fanout_clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+    set before [arrival $sink]
+    lassign [[$gate findITerm GCLK] getAvgXY] found x y
+    set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    set base [string map {\\ "" [ "_" ] "_" . "_"} $gate_name]_delay
+    set index 0
+    foreach cell $::env(CLOCK_DELAY_CELLS) {
+      set gated [[$gate findITerm GCLK] getNet]
+      set load_pins {}
+      foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend load_pins [sta::db_to_sta_pin $iterm]
+        }
+      }
+      set name ${base}_$index
+      insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
+        -buffer_name $name -net_name $name
+      incr index
+    }
+    foreach net [$block getNets] {
+      if {[string match ${base}_* [$net getName]] || $net == [[$gate findITerm GCLK] getNet]} {
+        $net setSigType CLOCK
+        $net setDoNotTouch 1
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[string match ${base}_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "Useful skew: %s clocked %.1f ps later by %d cells" $gate_name \
+      [expr {[arrival $sink] - $before}] [llength $::env(CLOCK_DELAY_CELLS)]]
   }
 }
 
