@@ -110,7 +110,9 @@ check-routed: final-top final-partition
 
 # LAYOUTS
 # The released levels with ECO 1 and the grade's levels are built side by
-# side, each make on its own four threads, with a log each in build/.
+# side, each make on its own four threads, with a log each in build/. The
+# three sets of own checks run side by side too, and their logs are printed
+# in order.
 .PHONY: layouts layouts-released
 layouts: final-top final-partition
 layouts-released: layouts
@@ -130,9 +132,11 @@ signoff:
 	  python3 scripts/bump_sources.py $$def | cmp -s - signoff/guillemot_cti.bumps.toml \
 	    || { echo "The bump array does not match $$def: run make bumps"; status=1; }; \
 	done; \
-	$(MAKE) check-routed || status=1; \
-	$(MAKE) eco1-checks eco1-unit-bench || status=1; \
-	$(MAKE) grade-1g2-check-routed || status=1; \
+	$(MAKE) check-routed > $(BUILD_DIR)/checks_released.log 2>&1 & released=$$!; \
+	$(MAKE) eco1-checks eco1-unit-bench > $(BUILD_DIR)/checks_eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) grade-1g2-check-routed > $(BUILD_DIR)/checks_grade_1g2.log 2>&1 & grade=$$!; \
+	wait $$released || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	cat $(BUILD_DIR)/checks_released.log $(BUILD_DIR)/checks_eco1.log $(BUILD_DIR)/checks_grade_1g2.log; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --release $(SIGNOFF_FLAGS) || status=1; \
 	done; \
