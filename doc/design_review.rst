@@ -179,3 +179,42 @@ also simulated on the released RTL. The fixes went into the interface note
      - low
      - A first layout took the rise from the copy's D pin and missed setup by 132 ps on that path. The rise now comes from the copy and a second register one cycle behind it, both flops of the top, so a FAULT_LINKS bit is set one edge later. The run record gives the slack of the new paths.
      - Runs ``eco1_layout_d_pin`` and ``eco1_layout`` (``runs/eco1.rst``).
+
+Review of the speed grade plan
+------------------------------
+
+The plan of the 1.2 GHz speed grade was reviewed against the requirements and
+the grade's limits before the grade was laid out. The grade's periods,
+uncertainties, port budgets, longest bound, macro powers and goals were
+recomputed from the released values, and the four findings below went into
+the plan, the grade's limits and the specification (Speed grade 1.2 GHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The partition's released +78.4 ps is ``rx_data`` into the falling-edge capture flops. Half the grade's rx period is 1,164.4 ps, so counted from the mean clock arrival at the registers the partition keeps about +0.3 ps and the flat check about -32.8 ps, on a path of a port buffer, a wire and one flop.
+     - high
+     - ``rx_data`` is timed from ``rx_clk`` at the pin in the grade's limits and constraints, as the PHY launches the data with its clock. The rx tree's insertion then counts for setup and against hold.
+     - PHY capture check at 2.3287 ns on the grade's routed partition (run ``grade_layout_5``): at SS +35.0 ps setup with no insertion, +385.0 ps with 350 ps, +196.5 ps with the built tree; hold +966.1 ps or more. At FF +63.7, +413.7 and +150.8 ps, hold +960.7 ps or more. Sign-off of ``link_partition_1g2`` passes slack at every corner and mode (runs ``grade_partition_signoff`` and ``grade_partition_release``).
+   * - G2
+     - The testbench already has its twelve runs, so a new skew run would fail the design check, and the released skew run holds 47 blocks, 109.4 ns at the grade. The skip threshold is 56 words, not 60.
+     - high
+     - The grade's testbench patch widens the released skew run: the earliest and latest links in one quad with no bit offset, 52 blocks apart, and the run prints the skew that it built. The threshold is corrected in the specification.
+     - Run ``grade_tb_skew``: the skew run prints 121.1 ns and passes at ``+period_ns=0.8316`` on the grade's RTL with its short and long stalls, with seeds 3 to 10 as well. On the final netlists it runs in sign-off's ``gatesim`` (runs ``grade_partition_release`` and ``grade_top_release``).
+   * - G3
+     - ECO 1's top, the function that the grade rebuilds, has +35.7 ps and not +36.7 ps, so the top needs about 22 ps.
+     - low
+     - The plan quotes ECO 1's top.
+     - None beyond the grade's sign-off.
+   * - G4
+     - ``ring_ready`` arrives at 0.432 ns at the grade instead of 0.491 ns, which the cluster finder must meet.
+     - low
+     - The integration notes state it.
+     - The grade's hand-off SDC, read back (run ``grade_handoff``).

@@ -527,6 +527,102 @@ carry twice the standard derate. The hold buffers below are counted by
      - 1.89%, 0.30%, 2.57%, 0.00%
      - 10%
 
+Speed grade 1.2 GHz
+-------------------
+
+The grade (configurations ``link_partition_1g2`` and ``guillemot_cti_1g2``,
+hand-off views from ``make grade-1g2-handoff`` in ``build/1g2/handoff/``)
+has the released ports, outline, pins, bump array and modes. It is built
+for these clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - Period
+   * - ``clk_core``
+     - 0.8316 ns (1,202.5 MHz)
+   * - ``rx_clk_0`` to ``rx_clk_3``
+     - 2.3287 ns (429.4 MHz)
+   * - ``hclk``
+     - 4.0 ns
+   * - every clock port in shift mode
+     - 5.0 ns
+
+No pin moved. Every pin of the top and of the partition stands at its
+release 1.0 place, which the layout fixes from release 1.0's final DEFs
+(1,816 and 779 signal pins compared, run ``grade_layout_5``).
+
+The chip must note two changes at the ports:
+
+- ``ring_ready`` is budgeted at 0.432 ns from the ``clk_core`` edge, not
+  0.491 ns, because the block keeps the cycle less the cluster finder's
+  0.4 ns. The cluster finder's own side of that path therefore shrinks from
+  0.491 ns to 0.432 ns. The hand-off SDC states it (``set_input_delay
+  432.0000 ... -max ... ring_ready``).
+- ``rx_data_N`` is budgeted from ``rx_clk_N`` at the block's pin in
+  functional mode (1.0 ns max, 0.15 ns min), as the PHY launches data with
+  its clock. Shift mode keeps the released budget.
+
+Insertion from each clock port, flat across both levels with the final
+parasitics (``guillemot_cti_clock_insertion.rpt``, run ``grade_handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Registers
+     - SS least, mean, most (ps)
+     - FF least, mean, most (ps)
+   * - ``clk_core``, all levels
+     - 10,950
+     - 306.5, 380.6, 443.7
+     - 159.8, 209.6, 245.9
+   * - ``clk_core``, top's own registers
+     - 6,766
+     - 306.5, 383.8, 443.7
+     - 159.8, 208.9, 245.9
+   * - ``clk_core``, partition registers
+     - 4,184
+     - 310.8, 375.5, 385.7
+     - 169.2, 210.9, 233.5
+   * - ``rx_clk_0`` to ``rx_clk_3``
+     - 2,847 each
+     - 169.6 to 170.1, 211.3 to 211.8, 221.2 to 221.7
+     - 90.4 to 90.7, 115.2 to 115.6, 127.0 to 127.4
+   * - ``hclk``
+     - 92
+     - 76.9, 91.4, 92.5
+     - 42.8, 51.7, 52.5
+
+The step writer's input registers are clocked 44.9 ps later than their tree
+alone would give, on purpose, so that the partitions' ``word_data`` reaches
+them in time across the top. The cluster finder's ring registers
+should be clocked about 383.8 ps (SS) and 208.9 ps (FF) after the
+``clk_core`` edge at the block's port, the mean of the top's own registers.
+
+Hold by corner, from the final databases with the flow's extraction and the
+hand-off constraints (run ``grade_handoff``), is the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Hold buffers
+   * - ``link_partition``
+     - +15.6
+     - +11.6
+     - +8.1
+     - 1,057, 2.65% of cells
+   * - ``guillemot_cti``, partitions by their models
+     - +17.8
+     - +15.1
+     - +8.9
+     - 5,239, 5.90% of cells
+
 Ring read port and software
 ---------------------------
 

@@ -118,3 +118,17 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-21,ci_release_1_2,7c52bba,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition eco1-function place-partition equivalence-partition early check-floorplan all pass; 923 s; exit 0
 2026-12-21,release_1_2_record,de490f6,guillemot_cti_eco1,signoff,0.0357,,0.0071,0,0,48804,6670,signoff run signoff/guillemot_cti_eco1.toml --record -j 6 on the build of run release_1_2_final (--record is refused with --release): SIGNOFF PASS with 30 checks passed and record writing ECO 1's figures to runs/signoff.csv (setup 0.035735 hold 0.007051 ns; 145.715 mW; cell area 6669.68 um2); 49 min
 2026-12-21,ci_release_1_2_records,de490f6,both,early_signoff,,,,,,,,.ci/run in a fresh clone with an empty HOME: signoff-function bench-partition eco1-function place-partition equivalence-partition early check-floorplan all pass; 922 s; exit 0
+2026-12-22,grade_tb_skew,0d9b2f0,both,rtl_sim,,,,,,,,"grade testbench patch (skew run 52 blocks, earliest and latest link in one quad, no bit offset) on the grade's RTL: all twelve runs pass at +period_ns=0.8316 (19.2 s) and at 0.891 (21.9 s); skew run prints 121.1 ns (129.7 ns at 0.891); seeds 3 to 10 pass; the other eleven runs' logs equal the released bench's"
+2026-12-22,grade_function,9d15591,both,early_signoff,,,,,,,,"make grade-1g2-function: design and bench pass for link_partition_1g2 and guillemot_cti_1g2 (168, 112, 21 cycles at 0.8316 ns); lock failed on timing.port.against set outside the lock for shift-mode rx_data; fixed in 60a895f (shift mode keeps the released reference), lock then passes"
+2026-12-22,ci_grade,60a895f,both,early_signoff,,,,,,,,".ci/run in a fresh clone with an empty HOME: signoff-function bench-partition eco1-function grade-1g2-function place-partition equivalence-partition early check-floorplan all pass; 1,051 s on a loaded machine; exit 0"
+2026-12-22,grade_layout_1,60a895f,link_partition_1g2,route,0.1725,0.000,0.0180,0,0,,2985,"first grade layout, flow's extraction: clk_core +172.5 ps, rx_clk +183.2 ps, hold +18.0 ps FF; synthesized 16,838 cells; placed timing clk_core +249.2 ps, rx_clk +43.3 ps (ideal clocks); routed DEF 9ea3094d, the same from a second run"
+2026-12-22,grade_layout_1,60a895f,guillemot_cti_1g2,eco,0.0002,,0.0087,0,0,,,"first grade layout: placed clk_core -226.5 ps (133 endpoints, TNS -6,385.9 ps), after the tree's repair -47.4 ps, after global route -2.9 ps, routed -7.4 ps, after the ECO stage (20 resized) +0.2 ps SS, hold +8.7 ps FF; flat func +1.4 ps SS, hold +8.7 ps FF; every own check passed; final DEF da4e11ff"
+2026-12-22,grade_partition_signoff,60a895f,link_partition_1g2,signoff,0.1521,,0.0082,,0,,2985,"whole signoff run of the first layout (-j 6): 28 checks passed, record failed (runs/signoff.csv had no row); a first start was stopped because the own checks rewrote the final folder under it"
+2026-12-22,grade_top_quick,60a895f,guillemot_cti_1g2,signoff,-0.0142,-0.0700,,,,,,"signoff --only slack,clocks,electrical,sdc,constrained,exceptions,power,ir,goals on the first layout: slack failed setup/func/SS -14.2 ps, 13 of 16,086 endpoints, u_partition_3/word_data[144] to u_step_writer.input_data[912] through 22 repeaters (525 ps); electrical, power, ir, sdc and constrained passed"
+2026-12-22,grade_eco_margin,uncommitted,guillemot_cti_1g2,eco,-0.0025,,0.0087,,,,,"attempt 1: ECO stage repairing setup up to 25 ps: 10 resized, -2.5 ps SS after it (ECO MISS), worse than with no margin; taken out"
+2026-12-22,grade_layout_5,9c8f42b,link_partition_1g2,route,0.2108,0.000,0.0156,0,0,,2991,"pins fixed at release 1.0's places (779 of 779): rx_clk +210.8 ps, clk_core +268.8 ps, hold +15.6 ps FF (flow's extraction); PHY capture SS +35.0/+385.0 ps setup at 0/350 ps insertion, +196.5 routed; final DEF 5ee89d75"
+2026-12-22,grade_layout_5,9c8f42b,guillemot_cti_1g2,eco,0.0478,0.000,0.0089,0,0,,,"attempt 2: step writer's input branch clocked 44.9 ps later by two BUFx2 under u_gate_input, pins fixed at release 1.0's places (1,816 of 1,816); routed +47.8 ps SS, hold +8.9 ps FF; ECO stage resized 1 driver for slew; flat func +11.4 ps SS, hold +6.8 ps FF; clk_core skew across levels 84.6 ps, insertion 443.7 ps; every own check passed; final DEF a2f6a2d9; layouts 3 and 4 (useful skew alone, then pins placed but left movable) were stopped once the pins were seen to move"
+2026-12-22,released_rebuild_1g2_flow,ee664a7,both,route,,,,,,,,"released levels rebuilt in a clean clone with the grade's flow changes (make final-top final-partition, twice: at 0792329 and with the clock structure and layout changes of 9c8f42b): partition 819c3199 and top 0c4a3f45, the release record's DEFs"
+2026-12-22,grade_partition_record,9c8f42b,link_partition_1g2,signoff,0.1568,,0.0078,,,,2991,"signoff run --record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc on the last layout: 9 passed; figures renewed in runs/signoff.csv (setup 0.156816, hold 0.007816 ns, 17.51 mW)"
+2026-12-22,grade_top_record,9c8f42b,guillemot_cti_1g2,signoff,0.0550,,0.0093,,,,6750,"signoff run --record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc on the last layout: 9 passed, slack 42 of 42 (setup 0.054972, hold 0.009345 ns); its power (79.30 mW) left out the partitions, whose own whole run on this GDS did not exist yet, so power was recorded again after it"
+2026-12-22,grade_handoff,9c8f42b,both,handoff,,,,,,,,"make grade-1g2-handoff on the last layout: every view of both levels written and read back (HANDOFF TIMING and LAYOUT VIEWS PASS); hold SS/TT/FF partition +15.6/+11.6/+8.1 ps, top +17.8/+15.1/+8.9 ps in both modes; clk_core insertion 443.7 ps SS, 245.9 ps FF; ring_ready max input delay 432 ps in the hand-off SDC"
