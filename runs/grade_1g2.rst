@@ -121,10 +121,10 @@ Result
      - +47.8 ps, +47.8 ps
    * - Top setup at SS, sign-off
      - -14.2 ps (13 endpoints)
-     - SIGNOFF_TOP_SETUP
+     - +55.0 ps (run ``grade_top_record``)
    * - Top hold at FF, flow's extraction and sign-off
      - +8.7 ps
-     - +8.9 ps, SIGNOFF_TOP_HOLD
+     - +8.9 ps, +9.3 ps
    * - Flat clk_core setup at SS, hold at FF
      - +1.4 ps, +8.7 ps
      - +11.4 ps, +6.8 ps
