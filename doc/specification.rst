@@ -613,6 +613,14 @@ partition places, channels, layer ranges, macro places and bump array are the
 released ones. The grade's layout settings include the released ones and
 set only what differs.
 
+Two settings differ from the released layout. Every pin of both levels is
+fixed at its place in release 1.0, because the released pin placement
+follows the netlist and would move pins by a few tracks. The step writer's
+input registers, which capture the partitions' ``word_data`` after about
+450 um of the top, are clocked about 45 ps later than the rest of the
+``clk_core`` tree by two buffers under their clock gate, because the paths
+out of them had 95.7 ps to spare and the paths into them missed by 14.2 ps.
+
 Known weaknesses
 ----------------
 
