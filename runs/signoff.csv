@@ -15,6 +15,22 @@ guillemot_cti,setup_slack_ns,0.036731
 guillemot_cti,synth_cells,22156
 guillemot_cti,timed_endpoints,33301
 guillemot_cti,wire_length_um,704811
+guillemot_cti_1g2,bench_event_latency_cycles,21
+guillemot_cti_1g2,bench_event_period_cycles,168
+guillemot_cti_1g2,bench_readout_cycles,112
+guillemot_cti_1g2,cell_area_um2,6749.69
+guillemot_cti_1g2,core_area_um2,77970.6
+guillemot_cti_1g2,die_area_um2,79424.8
+guillemot_cti_1g2,excepted_endpoints,1402
+guillemot_cti_1g2,exceptions,14
+guillemot_cti_1g2,hold_slack_ns,0.009345
+guillemot_cti_1g2,max_delays_ns,0.8316
+guillemot_cti_1g2,period_ns,0.8316
+guillemot_cti_1g2,power_mw,149.349
+guillemot_cti_1g2,setup_slack_ns,0.054972
+guillemot_cti_1g2,synth_cells,22309
+guillemot_cti_1g2,timed_endpoints,33437
+guillemot_cti_1g2,wire_length_um,713935
 guillemot_cti_eco1,bench_event_latency_cycles,21
 guillemot_cti_eco1,bench_event_period_cycles,168
 guillemot_cti_eco1,bench_readout_cycles,112
@@ -50,16 +66,16 @@ link_partition,wire_length_um,107506
 link_partition_1g2,bench_event_latency_cycles,21
 link_partition_1g2,bench_event_period_cycles,168
 link_partition_1g2,bench_readout_cycles,112
-link_partition_1g2,cell_area_um2,2985.36
+link_partition_1g2,cell_area_um2,2990.87
 link_partition_1g2,core_area_um2,6878.14
 link_partition_1g2,die_area_um2,7263.29
 link_partition_1g2,excepted_endpoints,5676
 link_partition_1g2,exceptions,8
-link_partition_1g2,hold_slack_ns,0.0082
+link_partition_1g2,hold_slack_ns,0.007816
 link_partition_1g2,max_delays_ns,0.8316
 link_partition_1g2,period_ns,0.8316
-link_partition_1g2,power_mw,17.46
-link_partition_1g2,setup_slack_ns,0.152143
+link_partition_1g2,power_mw,17.5109
+link_partition_1g2,setup_slack_ns,0.156816
 link_partition_1g2,synth_cells,16834
 link_partition_1g2,timed_endpoints,17132
-link_partition_1g2,wire_length_um,106405
+link_partition_1g2,wire_length_um,104710
