@@ -564,6 +564,11 @@ The chip must note two changes at the ports:
   functional mode (1.0 ns max, 0.15 ns min), as the PHY launches data with
   its clock. Shift mode keeps the released budget.
 
+The partition's own budgets toward the top stay at 320 ps for inputs and
+250 ps for outputs. At the grade the top's measured share of those paths is
+490 and 546 ps (``runs/grade_1g2.rst``). This matters only to a
+hierarchical check, because the top's sign-off times the real paths.
+
 Insertion from each clock port, flat across both levels with the final
 parasitics (``guillemot_cti_clock_insertion.rpt``, run ``grade_handoff``):
 

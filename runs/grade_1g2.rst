@@ -154,7 +154,39 @@ channels 10.04 to 11.88 um, and flat timing in both modes at SS and FF.
 The PHY capture check at 2.3287 ns keeps +35.0 ps of setup with no insertion
 and +196.5 ps with the built tree at SS, and at least +960.7 ps of hold.
 
-Still open: the top's hold at FF is +6.8 ps flat, under the 10 ps that the
-repairs aim at, as in the released top. The skew across levels rose from
-40.3 to 84.6 ps with the delayed branch, so 15.4 ps of the 100 ps target is
-left.
+Partition budgets against the top's measured share
+--------------------------------------------------
+
+The partition's budgets toward the top stayed at the released 320 ps for
+inputs and 250 ps for outputs, derived from a planned 190 ps of repeated M6
+and M7 wire. The last layout measures the top's share, at SS in the flow's
+extraction, counted from the partition registers' mean flat arrival
+(375.5 ps):
+
+.. code-block:: text
+
+   read_issue        top register clock 370.1 ps, at the partition pin 865.5 ps
+                     -> input share 490 ps (budget 320)
+   word_data[150]    leaves partition 3 at 575.6 ps, 527 ps of top wire to
+                     u_step_writer.input_data[918], captured at 372.3 ps
+                     -> output share 546 ps (budget 250)
+   link_status[77]   397 ps of top wire to u_align_controller.markers[173]
+   link_words[17]    397 ps of top wire to u_align_controller.words[101]
+
+Against those shares the routed partition keeps +333 ps on its inputs and
++305 ps on its outputs at the budgets, so it would keep about +163 ps and
+about +9 ps. The top's sign-off, which times the real paths with the
+partition's models, passes (+55.0 ps), and so does the flat check (+11.4 ps),
+so the chip sees no miss. The budgets, which are the partition's own
+contract, were not raised to the measured shares, because that would lay the
+partition out again and then the top, after the grade had closed.
+
+Still open
+----------
+
+- The partition's port budgets toward the top (320 and 250 ps) are under the
+  top's measured share at the grade (490 and 546 ps), as above.
+- The top's hold at FF is +6.8 ps flat, under the 10 ps that the repairs aim
+  at, as in the released top.
+- The skew across levels rose from 40.3 to 84.6 ps with the delayed branch,
+  so 15.4 ps of the 100 ps target is left.
