@@ -207,7 +207,7 @@ the plan, the grade's limits and the specification (Speed grade 1.2 GHz).
      - The testbench already has its twelve runs, so a new skew run would fail the design check, and the released skew run holds 47 blocks, 109.4 ns at the grade. The skip threshold is 56 words, not 60.
      - high
      - The grade's testbench patch widens the released skew run: the earliest and latest links in one quad with no bit offset, 52 blocks apart, and the run prints the skew that it built. The threshold is corrected in the specification.
-     - Run ``grade_tb_skew``: the skew run prints 121.1 ns and passes at ``+period_ns=0.8316`` on the grade's RTL with its short and long stalls, with seeds 3 to 10 as well. On the final netlists it runs in sign-off's ``gatesim`` (runs ``grade_partition_release`` and ``grade_top_release``).
+     - Run ``grade_tb_skew``: the skew run prints 121.1 ns and passes at ``+period_ns=0.8316`` on the grade's RTL with its short and long stalls, with seeds 3 to 10 as well. On the final netlists it runs in sign-off's ``gatesim``, which passed for both grade configurations (runs ``grade_partition_release`` and ``grade_top_release``).
    * - G3
      - ECO 1's top, the function that the grade rebuilds, has +35.7 ps and not +36.7 ps, so the top needs about 22 ps.
      - low

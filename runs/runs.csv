@@ -134,3 +134,5 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-22,grade_handoff,9c8f42b,both,handoff,,,,,,,,"make grade-1g2-handoff on the last layout: every view of both levels written and read back (HANDOFF TIMING and LAYOUT VIEWS PASS); hold SS/TT/FF partition +15.6/+11.6/+8.1 ps, top +17.8/+15.1/+8.9 ps in both modes; clk_core insertion 443.7 ps SS, 245.9 ps FF; ring_ready max input delay 432 ps in the hand-off SDC"
 2026-12-22,grade_partition_release,49bd106,link_partition_1g2,signoff,0.1568,,0.0078,,0,,2991,"signoff run signoff/link_partition_1g2.toml --release -j 6 on the working build of the last layout (layout of 9c8f42b): SIGNOFF PASS with 29 checks passed, lock judged; mutants 1,427 s; record 18 of 18"
 2026-12-22,ci_grade_records,debcb8c,both,early_signoff,,,,,,,,".ci/run in a fresh clone with an empty HOME: signoff-function bench-partition eco1-function grade-1g2-function place-partition equivalence-partition early check-floorplan all pass; 1,353 s beside a whole sign-off run; exit 0"
+2026-12-22,grade_top_power,9c8f42b,guillemot_cti_1g2,signoff,,,,,,,,"signoff run --record --only power,levels after the partition's whole run on the same GDS: power 149.35 mW with each partition counted by its own run; levels pass"
+2026-12-22,grade_top_release,edf8f64,guillemot_cti_1g2,signoff,0.0550,,0.0093,,,,6750,"signoff run signoff/guillemot_cti_1g2.toml --release -j 6 on the working build of the last layout: 20 checks passed (lock, placement, size, structure, grid, design, equiv, rtl, crossings, parasitics, electrical, slack, corners, coverage, lvs, routing, bench, macros, power, ir, gatesim) and none failed when it was stopped at 33 min, before drc, mutants, clocks, sdc, constrained, exceptions, goals and record, because the release run's sign-offs had begun and only one whole sign-off runs at a time"
