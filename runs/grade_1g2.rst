@@ -62,7 +62,7 @@ an SLVT share of 9.42% at the top. The partition's whole sign-off passed 28
 checks and failed only ``record``, which had no row for the new
 configuration (run ``grade_partition_signoff``).
 
-Sign-off read the top differently:
+Sign-off read the top differently (run ``grade_top_quick``):
 
 .. code-block:: text
 
