@@ -1,0 +1,79 @@
+Release 1.3
+===========
+
+Release 1.3 is meant to sign off the 1.2 GHz speed grade beside release 1.2.
+Commit eb6107c was cloned into an empty folder with the specification's
+locked limits beside the clone and an empty build folder, and
+``make signoff SIGNOFF_FLAGS="-j 6"`` ran once (run ``release_1_3``), at
+four threads for every layout and tool run. It built the released levels
+with ECO 1 and the grade's two levels side by side, ran the three sets of
+own checks side by side, then the five sign-offs with the release bars one
+after the other, and last the hand-off views of the partition, ECO 1's top
+and the grade.
+
+Rebuild
+-------
+
+The layouts and the own checks took 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - sha256
+   * - release 1.0's routed top (its final DEF is the same)
+     - 0c4a3f456012cf6e77b42a8d228ddd86f0522bc70e0833894805e33edb62739a
+   * - release 1.0's routed partition
+     - 819c319910a7e7f88eb79938085e594c3a4dd89a8530c00312f01638baec19e2
+   * - ECO 1's final DEF
+     - 9e512a01f4bffc43b297d4286cb598631be518a25473c24a22d014126309f796
+   * - the grade's final partition
+     - 5ee89d75b1f5a7644cad7cb92911fdc954ba63b5cf8720f22672906edad796d4
+   * - the grade's final top
+     - a2f6a2d94a3c3ee67fca3846e141b51f5f2ccbb49059dbfc860d0c4a61414739
+
+Release 1.0's DEFs and ECO 1's equal their records (``runs/release_1_2.rst``),
+and the grade's equal those of the working build (run ``grade_layout_5``).
+The grade's top clocked the step writer's input branch 44.9 ps later, and its
+ECO stage resized one driver for slew. Every own check passed on the
+released levels, on ECO 1's top and on the grade, with the figures already
+committed in ``runs/checks/``, ``runs/checks/eco1/`` and
+``runs/checks/1g2/``, which the run wrote again unchanged.
+
+.. code-block:: text
+
+   SCAN SHIFT PASS, RESET STATE PASS                  (each level, each set)
+   HOLD BUFFERS PASS: 2.86%, 4.77% / 2.86%, 4.76% / 2.65%, 5.90% of cell area
+   CLOCK TREE PASS, FLAT TIMING PASS (func and shift, slow and fast)
+   CELL MIX PASS, PHY CAPTURE PASS (SS), (FF)         (released and grade)
+   pass test=edges                                    (the register file's unit testbench)
+
+Sign-off
+--------
+
+Each configuration runs whole with ``--release``, one after the other, at
+``-j 6``, and judges ``lock`` against the locked limits beside the clone.
+The console excerpts are in ``runs/signoff/release_1_3/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold
+     - Power, IR drop
+     - Mutants (all, control)
+   * - ``link_partition``
+     - SIGNOFF PASS, 29 passed
+     - +78.4 ps, +8.5 ps
+     - 16.99 mW, 0.21%
+     - 86.7%, 90%
+   * - ``guillemot_cti`` (release 1.0's top)
+     - SIGNOFF PASS, 30 passed
+     - +36.7 ps, +7.1 ps
+     - 145.65 mW, 1.77%
+     - 86.7%, 100%
+
+The figures of both equal those of release 1.2's run. The sign-offs of
+``guillemot_cti_eco1``, ``link_partition_1g2`` and ``guillemot_cti_1g2``, and
+the hand-off views, were still running when this record was written.
