@@ -51,8 +51,8 @@ committed in ``runs/checks/``, ``runs/checks/eco1/`` and
 Sign-off
 --------
 
-Each configuration runs whole with ``--release``, one after the other, at
-``-j 6``, and judges ``lock`` against the locked limits beside the clone.
+Each configuration ran whole with ``--release``, one after the other, at
+``-j 6``, and judged ``lock`` against the locked limits beside the clone.
 The console excerpts are in ``runs/signoff/release_1_3/``.
 
 .. list-table::
@@ -73,7 +73,22 @@ The console excerpts are in ``runs/signoff/release_1_3/``.
      - +36.7 ps, +7.1 ps
      - 145.65 mW, 1.77%
      - 86.7%, 100%
+   * - ``guillemot_cti_eco1`` (ECO 1's top)
+     - SIGNOFF PASS, 31 passed
+     - +35.7 ps, +7.1 ps
+     - 145.72 mW, 1.77%
+     - 90.0%, 100%
+   * - ``link_partition_1g2``
+     - not ended
+     -
+     -
+     -
+   * - ``guillemot_cti_1g2``
+     - not ended
+     -
+     -
+     -
 
-The figures of both equal those of release 1.2's run. The sign-offs of
-``guillemot_cti_eco1``, ``link_partition_1g2`` and ``guillemot_cti_1g2``, and
-the hand-off views, were still running when this record was written.
+The three released configurations passed every check, with no pending list,
+and their figures equal those of release 1.2's run. The grade's two
+configurations were still being signed off when this record was written.
