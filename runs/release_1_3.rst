@@ -79,16 +79,17 @@ The console excerpts are in ``runs/signoff/release_1_3/``.
      - 145.72 mW, 1.77%
      - 90.0%, 100%
    * - ``link_partition_1g2``
-     - not ended
-     -
-     -
-     -
+     - SIGNOFF PASS, 29 passed
+     - +156.8 ps, +7.8 ps
+     - 17.51 mW, 0.21%
+     - 86.7%, 90%
    * - ``guillemot_cti_1g2``
      - not ended
      -
      -
      -
 
-The three released configurations passed every check, with no pending list,
-and their figures equal those of release 1.2's run. The grade's two
-configurations were still being signed off when this record was written.
+The three released configurations and ``link_partition_1g2`` passed every
+check, with no pending list. The released configurations' figures equal
+those of release 1.2's run. ``guillemot_cti_1g2`` was still being signed off
+when this record was written.
