@@ -10,12 +10,13 @@ $(error FLOW_HOME is not set: it names the flow folder of OpenROAD-flow-scripts,
 endif
 .DEFAULT_GOAL := help
 
-# Stage inputs are compared by content, so a fresh checkout reuses results
+# Stage inputs are compared by content, so a fresh checkout reuses results.
+# Each stamp is written to a file named by the shell's process number and
+# renamed over the stamp only when its content differs, because make signoff
+# runs several makes side by side that stamp the same stages.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $^ > $@.tmp
-	@cmp -s $@.tmp $@ || mv $@.tmp $@
-	@rm -f $@.tmp
+	@sha256sum $^ > $@.tmp.$$$$ && { cmp -s $@.tmp.$$$$ $@ || mv -f $@.tmp.$$$$ $@; }; rm -f $@.tmp.$$$$
 endef
 
 .PHONY: FORCE help

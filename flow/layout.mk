@@ -31,9 +31,11 @@ $(MAKE) -f $(FLOW_HOME)/Makefile \
   $(2)
 endef
 
+# A stamp is written under the shell's process number and renamed over the old
+# one only when its content differs: make signoff runs makes side by side.
 define stamp
 mkdir -p $(dir $@)
-sha256sum $(1) > $@.tmp && (cmp -s $@.tmp $@ || mv $@.tmp $@); rm -f $@.tmp
+sha256sum $(1) > $@.tmp.$$$$ && { cmp -s $@.tmp.$$$$ $@ || mv -f $@.tmp.$$$$ $@; }; rm -f $@.tmp.$$$$
 endef
 
 define copy_inputs
@@ -147,7 +149,7 @@ PARTITION_VIEW_SPEF  = $(PARTITION_RESULTS)/6_final.spef
 endif
 $(BUILD_DIR)/link_partition/views.stage: FORCE
 	mkdir -p $(dir $@)
-	echo $(PARTITION_VIEW_STAGE) > $@.tmp && (cmp -s $@.tmp $@ || mv $@.tmp $@); rm -f $@.tmp
+	echo $(PARTITION_VIEW_STAGE) > $@.tmp.$$$$ && { cmp -s $@.tmp.$$$$ $@ || mv -f $@.tmp.$$$$ $@; }; rm -f $@.tmp.$$$$
 
 # The views are written to a folder of their own and only those whose content
 # changed replace the old ones, because the stock flow decides by file dates

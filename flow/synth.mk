@@ -8,7 +8,7 @@ BUILD_DIR    ?= $(REPO_DIR)/build
 
 define synth_stamp
 mkdir -p $(dir $@)
-sha256sum $(1) > $@.tmp && (cmp -s $@.tmp $@ || mv $@.tmp $@); rm -f $@.tmp
+sha256sum $(1) > $@.tmp.$$$$ && { cmp -s $@.tmp.$$$$ $@ || mv -f $@.tmp.$$$$ $@; }; rm -f $@.tmp.$$$$
 endef
 
 SYNTH_TOOL_FILES = $(REPO_DIR)/tools/tools.mk $(REPO_DIR)/tools/synth.tcl $(SYNTH_MK_DIR)/synth.mk
