@@ -1,18 +1,77 @@
 Release 1.3
 ===========
 
-Release 1.3 is meant to sign off the 1.2 GHz speed grade beside release 1.2.
-Commit eb6107c was cloned into an empty folder with the specification's
-locked limits beside the clone and an empty build folder, and
-``make signoff SIGNOFF_FLAGS="-j 6"`` ran once (run ``release_1_3``), at
-four threads for every layout and tool run. It built the released levels
-with ECO 1 and the grade's two levels side by side, ran the three sets of
-own checks side by side, then the five sign-offs with the release bars one
-after the other, and last the hand-off views of the partition, ECO 1's top
-and the grade.
+Release 1.3 is meant to sign off the 1.2 GHz speed grade beside release 1.2:
+one run of ``make signoff SIGNOFF_FLAGS="-j 6"`` in a clean clone with the
+specification's locked limits beside it and an empty build folder, at four
+threads for every layout and tool run. It builds the released levels with
+ECO 1 and the grade's two levels side by side, runs the three sets of own
+checks side by side, then the five sign-offs with the release bars one after
+the other, and last the hand-off views of the partition, ECO 1's top and the
+grade. Three such runs were made; none has yet ended with exit 0.
 
-Rebuild
--------
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - ``release_1_3``
+     - eb6107c
+     - every own check passed and the five sign-offs ended SIGNOFF PASS on
+       the console; the machine was then replaced, with the build folder and
+       the console log, before the hand-off's result and the exit code were
+       read, so the run's end is not known. The excerpts of the first four
+       sign-offs were committed before that and stand below.
+   * - ``release_1_3_second``
+     - 9756ecb (records and documents only since eb6107c)
+     - 113 min, exit 2. Every DEF equalled its record, the five sign-offs
+       ended SIGNOFF PASS and all four hand-off views passed, but the
+       released levels' own checks did not run (see below). The build folder
+       and console log were removed before excerpts were cut; the verdict
+       lines read from the console are quoted below.
+   * - ``release_1_3_final``
+     - 093c1b4 (the stamp fix below)
+     - started 14:38; not ended when this record was written
+
+The second run's own checks
+---------------------------
+
+``make signoff`` runs ``make check-routed`` and ``make eco1-checks`` side by
+side, and both stamp the partition's and the top's stages by content. A
+stamp was written to one shared temporary file, so one make renamed the
+other's half-written stamp over the real one: the partition's floorplan
+stamp changed, ``check-routed`` removed the partition's flow folder and
+stopped in synthesis (``mv: cannot stat ... 1_synth.tmp.log``), while
+``eco1-checks`` laid the partition out again (to the same DEF, 819c3199) and
+passed. The released levels' own checks therefore did not run in that run,
+and ``make signoff`` ended with exit 2. Commit 093c1b4 writes each stamp
+under the shell's process number and renames it only when its content
+differs. Run ``release_1_3_final`` is the first clean-clone run with it.
+
+Verdict lines of run ``release_1_3_second``, as read from its console:
+
+.. code-block:: text
+
+   SIGNOFF PASS link_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS guillemot_cti: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS guillemot_cti_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS link_partition_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS guillemot_cti_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   HANDOFF TIMING VIEWS PASS (link_partition), HANDOFF LAYOUT VIEWS PASS (link_partition)
+   HANDOFF TIMING VIEWS PASS (guillemot_cti), HANDOFF LAYOUT VIEWS PASS (guillemot_cti)
+   (the same four lines again for the grade's views)
+   make: *** [Makefile:126: signoff] Error 1
+   real 112m48.740s
+   exit 2
+
+Its DEFs, read with sha256sum after the run: release 1.0's routed partition
+819c3199, routed and final top 0c4a3f45, ECO 1's final top 9e512a01, the
+grade's final partition 5ee89d75 and final top a2f6a2d9, each equal to the
+table below.
+
+Run release_1_3: rebuild
+------------------------
 
 The layouts and the own checks took 20 minutes.
 
@@ -48,8 +107,8 @@ committed in ``runs/checks/``, ``runs/checks/eco1/`` and
    CELL MIX PASS, PHY CAPTURE PASS (SS), (FF)         (released and grade)
    pass test=edges                                    (the register file's unit testbench)
 
-Sign-off
---------
+Run release_1_3: sign-off
+-------------------------
 
 Each configuration ran whole with ``--release``, one after the other, at
 ``-j 6``, and judged ``lock`` against the locked limits beside the clone.
@@ -84,12 +143,14 @@ The console excerpts are in ``runs/signoff/release_1_3/``.
      - 17.51 mW, 0.21%
      - 86.7%, 90%
    * - ``guillemot_cti_1g2``
-     - not ended
+     - SIGNOFF PASS, 30 passed, seen on the console; no excerpt kept
      -
      -
      -
 
 The three released configurations and ``link_partition_1g2`` passed every
 check, with no pending list. The released configurations' figures equal
-those of release 1.2's run. ``guillemot_cti_1g2`` was still being signed off
-when this record was written.
+those of release 1.2's run. The grade's top ended SIGNOFF PASS with 30 checks passed on the console;
+its figures were not kept, since the machine was replaced before they were
+cut out of the log. The figures of its sign-off runs on the working build
+are in ``runs/grade_1g2.rst``.
