@@ -8,7 +8,8 @@ threads for every layout and tool run. It builds the released levels with
 ECO 1 and the grade's two levels side by side, runs the three sets of own
 checks side by side, then the five sign-offs with the release bars one after
 the other, and last the hand-off views of the partition, ECO 1's top and the
-grade. Three such runs were made; none has yet ended with exit 0.
+grade. Three such runs were made; the third, ``release_1_3_final``, ended
+with exit 0 and is release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,10 @@ grade. Three such runs were made; none has yet ended with exit 0.
        lines read from the console are quoted below.
    * - ``release_1_3_final``
      - 093c1b4 (the stamp fix below)
-     - started 14:38; not ended when this record was written
+     - 111 min, exit 0: every DEF equal to its record, every own check
+       passed on the released levels, ECO 1's top and the grade, all five
+       configurations SIGNOFF PASS with the release bars and ``lock``
+       judged, all hand-off views written and read back (section below)
 
 The second run's own checks
 ---------------------------
@@ -154,3 +158,47 @@ those of release 1.2's run. The grade's top ended SIGNOFF PASS with 30 checks pa
 its figures were not kept, since the machine was replaced before they were
 cut out of the log. The figures of its sign-off runs on the working build
 are in ``runs/grade_1g2.rst``.
+
+Run release_1_3_final
+---------------------
+
+A clean clone of 093c1b4 with the locked limits beside it and an empty build
+folder ran ``make signoff SIGNOFF_FLAGS="-j 6"`` once, in 111 min, and ended
+with exit 0. Its DEFs: release 1.0's routed partition 819c3199, routed and
+final top 0c4a3f45, ECO 1's final top 9e512a01, the grade's final partition
+5ee89d75 and final top a2f6a2d9, each equal to its record. The own checks of
+all three sets passed with no stage laid out again, and wrote the committed
+records in ``runs/checks/`` unchanged. The console excerpts are in
+``runs/signoff/release_1_3_final/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold
+     - Power
+   * - ``link_partition``
+     - SIGNOFF PASS, 29 passed
+     - +78.4 ps, +8.5 ps
+     - 16.99 mW
+   * - ``guillemot_cti`` (release 1.0's top)
+     - SIGNOFF PASS, 30 passed
+     - +36.7 ps, +7.1 ps
+     - 145.65 mW
+   * - ``guillemot_cti_eco1`` (ECO 1's top)
+     - SIGNOFF PASS, 31 passed
+     - +35.7 ps, +7.1 ps
+     - 145.72 mW
+   * - ``link_partition_1g2``
+     - SIGNOFF PASS, 29 passed
+     - +156.8 ps, +7.8 ps
+     - 17.51 mW
+   * - ``guillemot_cti_1g2``
+     - SIGNOFF PASS, 30 passed
+     - +55.0 ps, +9.3 ps
+     - 149.35 mW
+
+No pending list was used. ``make handoff-eco1`` and ``make
+grade-1g2-handoff`` printed HANDOFF TIMING VIEWS PASS and HANDOFF LAYOUT
+VIEWS PASS for both levels of each. Release 1.3 is signed off.

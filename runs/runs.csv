@@ -138,3 +138,5 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-22,grade_top_release,edf8f64,guillemot_cti_1g2,signoff,0.0550,,0.0093,,,,6750,"signoff run signoff/guillemot_cti_1g2.toml --release -j 6 on the working build of the last layout: 20 checks passed (lock, placement, size, structure, grid, design, equiv, rtl, crossings, parasitics, electrical, slack, corners, coverage, lvs, routing, bench, macros, power, ir, gatesim) and none failed when it was stopped at 33 min, before drc, mutants, clocks, sdc, constrained, exceptions, goals and record, because the release run's sign-offs had begun and only one whole sign-off runs at a time"
 2026-12-22,release_1_3,eb6107c,all,signoff,,,,,,,,"make signoff SIGNOFF_FLAGS=""-j 6"" in a clean clone with the locked limits beside it: DEFs equal to their records, every own check passed, five SIGNOFF PASS with the release bars (29, 30, 31, 29, 30) read on the console; the machine was replaced before the hand-off result and exit code were read, so the run's end is unknown"
 2026-12-22,release_1_3_second,9756ecb,all,signoff,,,,,,,,"make signoff SIGNOFF_FLAGS=""-j 6"" in a clean clone with the locked limits beside it, 113 min: DEFs 819c3199, 0c4a3f45, 9e512a01, 5ee89d75, a2f6a2d9 as recorded; five SIGNOFF PASS (29, 30, 31, 29, 30); hand-off views of ECO 1 and the grade PASS; exit 2, since the released own checks stopped when a stamp race with ECO 1's checks laid the partition out again; logs not kept"
+2026-12-22,release_1_3_final,093c1b4,all,signoff,0.0550,,0.0093,,,,,"make signoff SIGNOFF_FLAGS=""-j 6"" in a clean clone with the locked limits beside it, 111 min, exit 0: DEFs 819c3199, 0c4a3f45, 9e512a01, 5ee89d75, a2f6a2d9 as recorded; every own check passed on the released levels, ECO 1 and the grade; five SIGNOFF PASS with the release bars and lock judged (29, 30, 31, 29, 30); grade top +55.0 ps setup, +9.3 ps hold, 149.35 mW; hand-off views of ECO 1 and the grade PASS"
+2026-12-22,ci_stamp_fix,46d2ed9,both,early_signoff,,,,,,,,".ci/run in a fresh clone with an empty HOME beside the release run: pass, 645 s, exit 0"
