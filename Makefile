@@ -31,6 +31,7 @@ include model/model.mk
 include scripts/targets.mk
 include flow/handoff.mk
 include flow/grade_1g2.mk
+include flow/spare.mk
 
 # SIGN-OFF
 SIGNOFF ?= signoff

@@ -56,7 +56,11 @@ PARTITION_SDC     ?= $(REPO_DIR)/constraints/link_partition$(CONFIG_SUFFIX)/flow
 PARTITION_RESULTS  = $(BUILD_DIR)/link_partition/orfs/results/asap7/link_partition/base
 export PARTITION_NETLIST PARTITION_SDC
 
-PARTITION_FLOORPLAN_INPUTS = $(PARTITION_NETLIST) \
+# A flow variant names the shared files that its settings read in
+# LAYOUT_EXTRA_INPUTS.
+LAYOUT_EXTRA_INPUTS ?=
+
+PARTITION_FLOORPLAN_INPUTS = $(PARTITION_NETLIST) $(LAYOUT_EXTRA_INPUTS) \
   $(sort $(wildcard $(dir $(PARTITION_SDC))*.sdc $(REPO_DIR)/constraints/link_partition/*.sdc)) \
   $(LAYOUT_DIR)/layout.mk $(call level_configs,link_partition) \
   $(wildcard $(LAYOUT_DIR)/link_partition$(CONFIG_SUFFIX)/*.tcl) \
@@ -179,7 +183,7 @@ TOP_RESULTS  = $(BUILD_DIR)/guillemot_cti/orfs/results/asap7/guillemot_cti/base
 PARTITION_GDS = $(BUILD_DIR)/link_partition/route/link_partition.gds
 export TOP_NETLIST TOP_SDC PARTITION_VIEWS PARTITION_GDS
 
-TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) \
+TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(LAYOUT_EXTRA_INPUTS) \
   $(sort $(wildcard $(dir $(TOP_SDC))*.sdc $(REPO_DIR)/constraints/guillemot_cti/*.sdc)) \
   $(addprefix $(PARTITION_VIEWS)/,link_partition.lef link_partition_slow.lib link_partition_fast.lib) \
   $(LAYOUT_DIR)/layout.mk $(call level_configs,guillemot_cti) \

@@ -153,3 +153,27 @@ cell_mix_level = $(call check_env,$(1)) $(ROUTER) -exit $(CHECKS_DIR)/check_cell
 check-cell-mix:
 	@mkdir -p $(CHECK_BUILD) $(CHECK_RECORD)
 	@$(call check_each,cell_mix_level)
+
+# SPARE CELLS
+# The spare map of each level and the distance from every register to the
+# nearest cluster. The self-test runs the check with a reach of 10 um, which
+# the base cannot meet, and passes only if the check fails.
+spare_level = $(call check_env,$(1)) $(ROUTER) -exit $(CHECKS_DIR)/check_spares.tcl \
+  > $(CHECK_BUILD)/spares_$(1).log 2>&1; result=$$?; \
+  grep -E "^(FIGURE|  |spare_|cluster|SPARE|no database)" $(CHECK_BUILD)/spares_$(1).log \
+    | tee $(CHECK_RECORD)/spares_$(1).txt; [ $$result -eq 0 ]
+
+.PHONY: check-spares check-spares-selftest
+check-spares:
+	@mkdir -p $(CHECK_BUILD) $(CHECK_RECORD)
+	@$(call check_each,spare_level)
+
+check-spares-selftest:
+	@mkdir -p $(CHECK_BUILD)
+	@if $(call check_env,link_partition) CHECK_SPARE_REACH=10 $(ROUTER) -exit $(CHECKS_DIR)/check_spares.tcl \
+	  > $(CHECK_BUILD)/spares_selftest.log 2>&1; then \
+	  echo "SPARE SELF-TEST FAIL: the check passed a 10 um reach"; exit 1; \
+	else \
+	  grep -m 3 "SPARE MISS" $(CHECK_BUILD)/spares_selftest.log; grep "^SPARE CELLS" $(CHECK_BUILD)/spares_selftest.log; \
+	  grep -q "^SPARE CELLS FAIL" $(CHECK_BUILD)/spares_selftest.log && echo "SPARE SELF-TEST PASS: the check failed as it must"; \
+	fi

@@ -1,0 +1,28 @@
+set sdc_dir [file dirname [info script]]
+set released_dir $sdc_dir/../link_partition
+source $released_dir/clocks_func.sdc
+source $released_dir/port_drive.sdc
+source $released_dir/derates.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+source $sdc_dir/phy.sdc
+source $sdc_dir/top_ports.sdc
+source $released_dir/scan.sdc
+
+# TEST PINS
+# The layout leaves scan_en and test_mode free, so that scan_en gets a buffer
+# tree and the shift paths get hold repair. The zero input delay only marks
+# the pins as timed, and their paths are set by the bound below.
+set test_pins [get_ports {scan_en test_mode}]
+set_input_delay 0 -clock clk_core $test_pins
+
+# EXCEPTIONS
+source $released_dir/resets.sdc
+source $released_dir/crossings.sdc
+
+# Both test pins are static in every mode, where sign-off holds them by case
+# analysis, so they are bounded as asynchronous inputs to one core period.
+set_max_delay 891 -ignore_clock_latency -from $test_pins
+# Static pins have no hold relation to any clock, so hold is cut.
+set_false_path -hold -from $test_pins

@@ -1,0 +1,47 @@
+# SPARE BASE
+# Included by the root Makefile after flow/grade_1g2.mk. The spare base is
+# release 1.2's function (release 1.0's RTL and testbench with ECO 1's
+# patches) laid out again from synthesis at the released clocks, with spare
+# cells at both levels, the partition's port budgets taken from the top and
+# rx_data timed from the clock at the pin. Every stage is the released one,
+# run by a second make in build/spare with the settings below. The base's
+# constraints and flow settings stand in the _spare folders beside the
+# released ones.
+SPARE_DIR     = $(BUILD_DIR)/spare
+SPARE_PATCHES = eco/eco1_rtl.patch eco/eco1_tb.patch
+
+# The released pin places are the grade's generated lists, and the spare
+# cell script is shared by both levels, so both join the stage stamps.
+SPARE_LAYOUT_INPUTS = $(LAYOUT_DIR)/scripts/spare_cells.tcl \
+  $(LAYOUT_DIR)/link_partition_1g2/released_pins.tcl $(LAYOUT_DIR)/guillemot_cti_1g2/released_pins.tcl
+
+SPARE_SETTINGS = BUILD_DIR=$(SPARE_DIR) CONFIG_SUFFIX=_spare RTL_DIR=$(SPARE_DIR)/rtl \
+  PARTITION_NETLIST=$(SPARE_DIR)/link_partition/synth/link_partition.v \
+  PARTITION_SDC=$(REPO_DIR)/constraints/link_partition_spare/flow.sdc \
+  TOP_NETLIST=$(SPARE_DIR)/guillemot_cti/synth/guillemot_cti.v \
+  TOP_SDC=$(REPO_DIR)/constraints/guillemot_cti_spare/flow.sdc \
+  PARTITION_FINAL_DIR=$(SPARE_DIR)/link_partition/final TOP_FINAL_DIR=$(SPARE_DIR)/guillemot_cti/final \
+  CHECK_RECORD=$(REPO_DIR)/runs/checks/spare \
+  LAYOUT_EXTRA_INPUTS="$(SPARE_LAYOUT_INPUTS)"
+
+# PATCHED SOURCES
+$(SPARE_DIR)/sources.sha: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*/*.v tb/*)) $(SPARE_PATCHES))
+
+$(SPARE_DIR)/sources.done: $(SPARE_DIR)/sources.sha
+	rm -rf $(SPARE_DIR)/rtl $(SPARE_DIR)/tb
+	mkdir -p $(SPARE_DIR)
+	cp -r rtl tb $(SPARE_DIR)/
+	for patch in $(SPARE_PATCHES); do \
+	  patch -p1 -d $(SPARE_DIR) --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: spare-sources
+spare-sources: $(SPARE_DIR)/sources.done
+
+# ANY TARGET ON THE BASE
+# make spare-TARGET runs TARGET in build/spare, for example
+# spare-place-partition, spare-final-top or spare-check-routed.
+spare-%: $(SPARE_DIR)/sources.done
+	$(MAKE) $* $(SPARE_SETTINGS)
