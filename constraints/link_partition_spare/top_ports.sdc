@@ -1,25 +1,36 @@
 # TOP INTERFACE
 # Every clk_core port is registered on both sides, so each budget below is
 # the top's share of the 891 ps cycle, counted from the mean clock arrival at
-# each level. Slow corner, LVT, with the 5% late derate:
+# the partition's registers. The shares were measured on the base's first top
+# (run spare_top_1), flat at SS in sign-off's parasitics, as the time from
+# the mean arrival to the partition's input buffer, and for outputs as the
+# cycle less uncertainty, slack and the partition's own time to its output
+# buffer. Worst over the four partitions:
 #
-#   top SDFHx2 clock to output and first repeater     95 ps
-#   430 um from partition 3 to the step input
-#   registers, BUFx12f every 100 um on M6 and M7     190 ps
-#   top SDFH setup                                     23 ps
-#   skew between the two levels' registers             35 ps
+#   group                         share   budget
+#   read_issue, realign_req       572 ps  600 ps
+#   reg_req, reg_write, reg_addr,
+#   reg_wdata                     627 ps  660 ps
+#   word_valid, word_data         636 ps  670 ps
+#   link_words, link_status,
+#   realign_ack                   621 ps  660 ps
+#   reg_ack, reg_rdata            634 ps  670 ps
 #
-# Inputs take 95 + 190 + 35 = 320 ps and outputs 190 + 23 + 35 = 250 ps. The
-# partition keeps 544 ps from an input pin to its port register and 614 ps
-# from its clock to an output pin, where about 100 ps is needed.
+# Each budget adds about 30 ps to the share: up to 15 ps between the flow's
+# extraction and sign-off's on these paths (run spare_top_1), and 15 ps for
+# the top's second layout. The released budgets of 320 and 250 ps assumed
+# 190 ps of top wire, where the top takes about 450 ps of wire and repeaters.
+# The partition keeps 204 to 264 ps of the 864 ps left after uncertainty.
 #
 # Hold counts no wire. Inputs get the top's 30 ps fast-corner clock to output
 # less the skew (0 ps), outputs the top's 3 ps hold plus the skew (-40 ps).
 set core_clock [at_mean_arrival clk_core]
-set from_top [get_ports {read_issue realign_req reg_req reg_write reg_addr* reg_wdata*}]
-set to_top [get_ports {link_words* link_status* word_valid word_data* realign_ack reg_ack reg_rdata*}]
 
-set_input_delay {*}$core_clock -max 320 $from_top
-set_input_delay {*}$core_clock -min 0 $from_top
-set_output_delay {*}$core_clock -max 250 $to_top
-set_output_delay {*}$core_clock -min -40 $to_top
+set_input_delay {*}$core_clock -max 600 [get_ports {read_issue realign_req}]
+set_input_delay {*}$core_clock -max 660 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$core_clock -min 0 [get_ports {read_issue realign_req reg_req reg_write reg_addr* reg_wdata*}]
+
+set_output_delay {*}$core_clock -max 670 [get_ports {word_valid word_data*}]
+set_output_delay {*}$core_clock -max 660 [get_ports {link_words* link_status* realign_ack}]
+set_output_delay {*}$core_clock -max 670 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$core_clock -min -40 [get_ports {link_words* link_status* word_valid word_data* realign_ack reg_ack reg_rdata*}]

@@ -122,7 +122,7 @@ foreach clock $clocks {
   }
 }
 
-set clusters {}
+set sites {}
 set step [expr {$micron}]
 foreach point $points {
   if {![dict exists $served $point]} {
@@ -147,19 +147,79 @@ foreach point $points {
     if {$best eq ""} {
       utl::error FLW 981 "No clear spot near the spare point at ($px, $py)"
     }
-    lassign $best px py
+    set point $best
   }
+  lappend sites [list $point [llength [dict get $served [list $px $py]]]]
+}
 
-  # Clock of most registers served
-  set counts [dict create]
+# nearest_site returns the index of the site nearest to a location, with
+# its distance, leaving out the site at index skip.
+proc ::spare::nearest_site {sites location {skip -1}} {
+  lassign $location rx ry
+  set nearest -1
+  set nearest_distance 0
+  for {set index 0} {$index < [llength $sites]} {incr index} {
+    if {$index == $skip} {
+      continue
+    }
+    lassign [lindex $sites $index 0] px py
+    set distance [expr {hypot($rx - $px, $ry - $py)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  return [list $nearest $nearest_distance]
+}
+
+# SPARSE AREAS
+# With SPARE_COVER set, a site goes, fewest registers first, while every
+# register still has another site within that distance. Where the registers
+# are sparse, as along the partitions, the grid is then thinned.
+if {[info exists ::env(SPARE_COVER)]} {
+  set cover [expr {$::env(SPARE_COVER) * $micron}]
+  set all_registers {}
   foreach clock $clocks {
-    dict set counts $clock 0
+    lappend all_registers {*}$registers($clock)
   }
-  foreach clock [dict get $served $point] {
-    dict incr counts $clock
+  foreach candidate [lsort -integer -index 1 $sites] {
+    set index [lsearch -exact $sites $candidate]
+    set removable 1
+    foreach location $all_registers {
+      lassign [::spare::nearest_site $sites $location] nearest
+      if {$nearest != $index} {
+        continue
+      }
+      lassign [::spare::nearest_site $sites $location $index] other distance
+      if {$other < 0 || $distance > $cover} {
+        set removable 0
+        break
+      }
+    }
+    if {$removable} {
+      set sites [lreplace $sites $index $index]
+    }
   }
-  set total [llength [dict get $served $point]]
-  set shares [lmap clock $clocks {list $clock [expr {[dict get $counts $clock] / double($total)}]}]
+}
+
+# CLOCKS
+# A cluster takes the clock of most registers that it is the nearest to.
+set counts [dict create]
+foreach clock $clocks {
+  foreach location $registers($clock) {
+    lassign [::spare::nearest_site $sites $location] nearest
+    dict incr counts "$nearest $clock"
+  }
+}
+set clusters {}
+for {set index 0} {$index < [llength $sites]} {incr index} {
+  set total 0
+  foreach clock $clocks {
+    set served_count($clock) [expr {[dict exists $counts "$index $clock"] ? [dict get $counts "$index $clock"] : 0}]
+    incr total $served_count($clock)
+  }
+  set shares [lmap clock $clocks {list $clock [expr {$total ? $served_count($clock) / double($total) : 0}]}]
+  lassign [lindex $sites $index 0] px py
   lappend clusters [list $px $py [lindex [lsort -real -decreasing -index 1 $shares] 0 0] $shares]
 }
 
