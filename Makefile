@@ -32,6 +32,7 @@ include scripts/targets.mk
 include flow/handoff.mk
 include flow/grade_1g2.mk
 include flow/spare.mk
+include flow/eco2.mk
 
 # SIGN-OFF
 SIGNOFF ?= signoff
