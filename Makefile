@@ -74,11 +74,12 @@ check-phy-capture: $(PHY_CHECK_NETLIST)
 	done; exit $$failed
 
 # The test command of CI. The partition testbench runs beside the top's, the
-# speed grade's configurations check their design and testbench,
+# speed grade's and the spare base's configurations check their design and
+# testbench, ECO 2's benches run on ECO 2 and on the base,
 # and the top is placed on views of the placed partition, so CI neither
 # routes nor builds clock trees.
 ci-test:
-	$(MAKE) signoff-function bench-partition eco1-function grade-1g2-function place-partition \
+	$(MAKE) signoff-function bench-partition eco1-function grade-1g2-function spare-function eco2-function place-partition \
 	  equivalence-partition early check-floorplan PARTITION_VIEW_STAGE=place
 
 # ECO 1 in CI: the patches applied to a copy, then its design and testbench
@@ -86,11 +87,12 @@ eco1-function: eco1-unit-bench
 	$(SIGNOFF) run signoff/guillemot_cti_eco1.toml --only lock,design,bench
 
 # Every level from a clean checkout to GDS and through the top's ECO stage,
-# ECO 1 on release 1.0's final top and the speed grade's two levels, the own
-# checks on the final levels, on the ECO's top and on the grade, the whole
+# ECO 1 on release 1.0's final top, the speed grade's two levels, the spare
+# base's two levels and ECO 2 on its final top, the own checks on the final
+# levels, on both ECOs' tops, on the grade and on the base, the whole
 # sign-off of each configuration with the release bars, one after the other,
-# and last the hand-off views of the partition, of the ECO's top and of the
-# grade. Every step runs before the target fails, so one run shows every
+# and last the hand-off views of the partition, of ECO 1's top, of the grade,
+# of the base and of ECO 2's top. Every step runs before the target fails, so one run shows every
 # miss. SIGNOFF_FLAGS passes options to every run, such as --record after a
 # change that moves the recorded figures.
 SIGNOFF_FLAGS ?=
@@ -121,16 +123,20 @@ layouts: final-top final-partition
 layouts-released: layouts
 	$(MAKE) eco1-top eco1-synth
 
-SIGNOFF_CONFIGS = link_partition guillemot_cti guillemot_cti_eco1 link_partition_1g2 guillemot_cti_1g2
+SIGNOFF_CONFIGS = link_partition guillemot_cti guillemot_cti_eco1 link_partition_1g2 guillemot_cti_1g2 \
+  link_partition_spare guillemot_cti_spare guillemot_cti_eco2
 BUMP_CHECK_DEFS = $(TOP_FINAL_DIR)/guillemot_cti.def $(ECO1_FINAL_DIR)/guillemot_cti.def \
-  $(GRADE_DIR)/guillemot_cti/final/guillemot_cti.def
+  $(GRADE_DIR)/guillemot_cti/final/guillemot_cti.def $(SPARE_DIR)/guillemot_cti/final/guillemot_cti.def \
+  $(ECO2_FINAL_DIR)/guillemot_cti.def
 
 signoff:
 	status=0; mkdir -p $(BUILD_DIR); \
 	$(MAKE) layouts-released > $(BUILD_DIR)/layouts_released.log 2>&1 & released=$$!; \
 	$(MAKE) grade-1g2-layouts > $(BUILD_DIR)/layouts_grade_1g2.log 2>&1 & grade=$$!; \
+	{ $(MAKE) spare-layouts && $(MAKE) eco2-top eco2-synth; } > $(BUILD_DIR)/layouts_spare.log 2>&1 & spare=$$!; \
 	wait $$released || { tail -20 $(BUILD_DIR)/layouts_released.log; status=1; }; \
 	wait $$grade || { tail -20 $(BUILD_DIR)/layouts_grade_1g2.log; status=1; }; \
+	wait $$spare || { tail -20 $(BUILD_DIR)/layouts_spare.log; status=1; }; \
 	for def in $(BUMP_CHECK_DEFS); do \
 	  python3 scripts/bump_sources.py $$def | cmp -s - signoff/guillemot_cti.bumps.toml \
 	    || { echo "The bump array does not match $$def: run make bumps"; status=1; }; \
@@ -138,13 +144,17 @@ signoff:
 	$(MAKE) check-routed > $(BUILD_DIR)/checks_released.log 2>&1 & released=$$!; \
 	$(MAKE) eco1-checks eco1-unit-bench > $(BUILD_DIR)/checks_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) grade-1g2-check-routed > $(BUILD_DIR)/checks_grade_1g2.log 2>&1 & grade=$$!; \
-	wait $$released || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	cat $(BUILD_DIR)/checks_released.log $(BUILD_DIR)/checks_eco1.log $(BUILD_DIR)/checks_grade_1g2.log; \
+	$(MAKE) spare-checks eco2-checks eco2-function > $(BUILD_DIR)/checks_spare.log 2>&1 & spare=$$!; \
+	wait $$released || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$spare || status=1; \
+	cat $(BUILD_DIR)/checks_released.log $(BUILD_DIR)/checks_eco1.log $(BUILD_DIR)/checks_grade_1g2.log \
+	  $(BUILD_DIR)/checks_spare.log; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --release $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) handoff-eco1 || status=1; \
 	$(MAKE) grade-1g2-handoff || status=1; \
+	$(MAKE) spare-handoff || status=1; \
+	$(MAKE) eco2-handoff || status=1; \
 	exit $$status
 
 help:

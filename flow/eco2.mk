@@ -157,3 +157,38 @@ $(ECO2_FINAL_DIR)/guillemot_cti.def: $(ECO2_DIR)/layout.sha
 
 .PHONY: eco2-top
 eco2-top: $(ECO2_FINAL_DIR)/guillemot_cti.def
+
+# OWN CHECKS ON ECO 2'S TOP
+# The routed checks of the base with ECO 2's top in place of the base's,
+# the spare map, which now shows the spares in use, and the top's shares.
+# Their records go to runs/checks/eco2.
+ECO2_FLAT = CHECK_STAGE=final CHECK_BUILD=$(SPARE_DIR)/own_checks_eco2 CHECK_RECORD=$(REPO_DIR)/runs/checks/eco2 \
+  CHECK_DEF_guillemot_cti=$(ECO2_FINAL_DIR)/guillemot_cti.def \
+  CHECK_SPEF_link_partition=$(SPARE_PARTITION_FINAL_DIR)/link_partition.spef \
+  FLAT_PARTITION_NETLIST=$(SPARE_PARTITION_FINAL_DIR)/link_partition.v \
+  FLAT_PARTITION_SPEF=$(SPARE_PARTITION_FINAL_DIR)/link_partition.spef \
+  FLAT_TOP_NETLIST=$(ECO2_FINAL_DIR)/guillemot_cti.v FLAT_TOP_SPEF=$(ECO2_FINAL_DIR)/guillemot_cti.spef
+
+.PHONY: eco2-checks eco2-handoff pictures-spare
+eco2-checks: eco2-top
+	status=0; \
+	for check in $(ECO1_CHECKS) check-spares check-port-shares; do \
+	  $(MAKE) $$check $(SPARE_SETTINGS) $(ECO2_FLAT) || status=1; \
+	done; exit $$status
+
+# HAND-OFF
+# The base's views come from make spare-handoff. ECO 2's top is handed off
+# with the base's partition, into a folder of its own.
+eco2-handoff: eco2-top
+	$(MAKE) handoff $(SPARE_SETTINGS) TOP_FINAL_DIR=$(ECO2_FINAL_DIR) \
+	  HANDOFF_DIR=$(SPARE_DIR)/handoff_eco2 HANDOFF_WORK=$(SPARE_DIR)/handoff_eco2_work
+
+# PICTURES
+# The base's two levels and ECO 2's top, drawn into doc/layout/. The
+# pictures are generated files, committed with this target.
+pictures-spare: eco2-top
+	$(MAKE) pictures $(SPARE_SETTINGS)
+	PICTURE_DEF=$(ECO2_FINAL_DIR)/guillemot_cti.def PICTURE_RESOLUTION=0.5 \
+	  PICTURE_LEFS=$(SPARE_DIR)/link_partition/views/link_partition.lef \
+	  PICTURE_PNG=$(PICTURE_DIR)/top_eco2_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit $(LAYOUT_DIR)/scripts/save_picture.tcl > $(SPARE_DIR)/pictures_eco2.log 2>&1

@@ -45,3 +45,33 @@ spare-sources: $(SPARE_DIR)/sources.done
 # spare-place-partition, spare-final-top or spare-check-routed.
 spare-%: $(SPARE_DIR)/sources.done
 	$(MAKE) $* $(SPARE_SETTINGS)
+
+# OWN CHECKS
+# The released routed checks on the base's final levels, with their records
+# in runs/checks/spare, then the spare map, the top's shares of the
+# partition's port paths and the self-tests of both checks.
+SPARE_FLAT = CHECK_STAGE=final \
+  CHECK_SPEF_link_partition=$(SPARE_DIR)/link_partition/final/link_partition.spef \
+  FLAT_PARTITION_NETLIST=$(SPARE_DIR)/link_partition/final/link_partition.v \
+  FLAT_PARTITION_SPEF=$(SPARE_DIR)/link_partition/final/link_partition.spef \
+  FLAT_TOP_NETLIST=$(SPARE_DIR)/guillemot_cti/final/guillemot_cti.v \
+  FLAT_TOP_SPEF=$(SPARE_DIR)/guillemot_cti/final/guillemot_cti.spef
+
+.PHONY: spare-checks spare-layouts
+spare-layouts: $(SPARE_DIR)/sources.done
+	$(MAKE) final-partition views-partition final-top $(SPARE_SETTINGS)
+
+spare-checks: spare-layouts
+	status=0; \
+	$(MAKE) check-routed $(SPARE_SETTINGS) || status=1; \
+	for check in check-spares check-spares-selftest check-port-shares check-port-shares-selftest; do \
+	  $(MAKE) $$check $(SPARE_SETTINGS) $(SPARE_FLAT) || status=1; \
+	done; exit $$status
+
+# FUNCTION IN CI
+.PHONY: spare-function
+spare-function: $(SPARE_DIR)/sources.done
+	status=0; \
+	for config in link_partition_spare guillemot_cti_spare; do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench --out $(SPARE_DIR)/function/$$config || status=1; \
+	done; exit $$status

@@ -160,8 +160,16 @@ figure supply_pin_layers $supply_pin_layers $supply_layer [expr {$supply_pin_lay
 set plain 0
 set scan 0
 set enables_tied 0
+set spare_flops 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
+  # Spare flops keep their scan pins tied and stay off the chains.
+  if {[string match spare_* [$inst getName]]} {
+    if {[regexp {^SDF[HL]x} $name]} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[regexp {^DFF[HL]QN} $name]} {
     incr plain
   } elseif {[regexp {^SDF[HL]x} $name]} {
@@ -181,6 +189,9 @@ foreach inst $cells {
 figure scan_flops $scan "more than 0" [expr {$scan > 0}]
 figure plain_flops_left $plain 0 [expr {$plain == 0}]
 figure scan_enables_unconnected $enables_tied 0 [expr {$enables_tied == 0}]
+if {$spare_flops > 0} {
+  figure spare_flops_off_chains $spare_flops
+}
 
 # Each chain is followed from its scan_in port through the buffers and
 # inverters of the repair and the SI pins of the flops, and its length is

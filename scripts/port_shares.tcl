@@ -16,6 +16,9 @@ set groups {
 set clock [get_clocks clk_core]
 set period [get_property $clock period]
 set uncertainty $::env(SHARE_UNCERTAINTY_PS)
+# Sign-off's extraction read up to SHARE_GAP_PS more than the flow's on these
+# paths, so a share from the flow's parasitics carries that gap.
+set gap [expr {[info exists ::env(SHARE_GAP_PS)] ? $::env(SHARE_GAP_PS) : 0}]
 set failed 0
 
 # MEAN ARRIVAL
@@ -99,10 +102,12 @@ foreach {group direction ports} $groups {
   if {[info exists ::env(BUDGET_$label)]} {
     set budget $::env(BUDGET_$label)
   }
-  puts [format "FIGURE top_share_%s_ps %.1f (%s%s)" $label $worst $worst_pin \
+  set judged [expr {$worst + $gap}]
+  puts [format "FIGURE top_share_%s_ps %.1f (%s%s%s)" $label $worst $worst_pin \
+    [expr {$gap ? [format ", %.1f with the gap of %s ps" $judged $gap] : ""}] \
     [expr {$budget eq "" ? "" : ", budget $budget"}]]
-  if {$budget ne "" && $worst > $budget} {
-    puts [format "SHARE MISS: %s takes %.1f ps of the top, over the partition's budget of %s ps" $label $worst $budget]
+  if {$budget ne "" && $judged > $budget} {
+    puts [format "SHARE MISS: %s takes %.1f ps of the top, over the partition's budget of %s ps" $label $judged $budget]
     set failed 1
   }
 }

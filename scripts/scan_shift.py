@@ -105,13 +105,15 @@ def trace(levels, module_name, start, prefix, parity, visited):
         net = level.connections[(instance, "scan_out", out_index)]
 
 
-def count_scan_flops(modules, name):
+# Spare flops (instances named spare_*) stay off the chains by design and are
+# counted apart.
+def count_scan_flops(modules, name, spares=False):
     total = 0
-    for cell, _, _ in modules[name].instances:
+    for cell, instance, _ in modules[name].instances:
         if SCAN_FLOP.match(cell):
-            total += 1
+            total += 1 if instance.lstrip("\\").startswith("spare_") == spares else 0
         elif cell in modules:
-            total += count_scan_flops(modules, cell)
+            total += count_scan_flops(modules, cell, spares)
     return total
 
 
@@ -198,7 +200,8 @@ def generate(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "scan_shift_tb.v").write_text("\n".join(lines))
-    summary = {"top": args.top, "scan_flops": count_scan_flops(modules, args.top), "cycles": cycles,
+    summary = {"top": args.top, "scan_flops": count_scan_flops(modules, args.top),
+               "spare_flops": count_scan_flops(modules, args.top, spares=True), "cycles": cycles,
                "chains": [{key: chain[key] for key in ("scan_in", "scan_out", "parity", "flops")} for chain in chains]}
     (out / "chains.json").write_text(json.dumps(summary, indent=1))
     print(f"{len(chains)} chains, {sum(len(c['flops']) for c in chains)} flops traced, {cycles} shift cycles")
@@ -219,6 +222,9 @@ def judge(args):
         failures.append(f"chains not reaching scan_out: {' '.join(broken)}")
     if traced != summary["scan_flops"]:
         failures.append(f"{summary['scan_flops'] - traced} scan flops on no chain")
+    on_chains = [flop for chain in chains for flop in chain["flops"] if re.search(r"(^|\.)\\?spare_", flop)]
+    if on_chains:
+        failures.append(f"{len(on_chains)} spare flops on a chain, first {on_chains[0]}")
     if longest > limit:
         failures.append(f"longest chain {longest} over {limit}")
 
@@ -237,6 +243,8 @@ def judge(args):
     figures = [("scan_chains", len(chains) - len(unused)), ("scan_ports_unused", len(unused)), ("scan_flops", summary["scan_flops"]),
                ("scan_flops_shifted", traced if result and not mismatches else 0),
                ("longest_scan_chain", longest), ("scan_shift_mismatches", mismatches)]
+    if summary.get("spare_flops"):
+        figures.insert(3, ("spare_flops_off_chains", summary["spare_flops"]))
     text = "".join(f"FIGURE {name}_{summary['top']} {value}\n" for name, value in figures)
     verdict = "SCAN SHIFT " + ("FAIL: " + "; ".join(failures) if failures else "PASS")
     print(text + verdict)

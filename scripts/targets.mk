@@ -177,3 +177,35 @@ check-spares-selftest:
 	  grep -m 3 "SPARE MISS" $(CHECK_BUILD)/spares_selftest.log; grep "^SPARE CELLS" $(CHECK_BUILD)/spares_selftest.log; \
 	  grep -q "^SPARE CELLS FAIL" $(CHECK_BUILD)/spares_selftest.log && echo "SPARE SELF-TEST PASS: the check failed as it must"; \
 	fi
+
+# PORT SHARES AGAINST THE PARTITION'S BUDGETS
+# The top's share of each group of the partition's clk_core ports, flat at
+# SS in the flow's parasitics with the gap to sign-off's extraction added,
+# against the budgets of the partition's constraints.
+SHARE_GAP_PS ?= 15
+SHARE_BUDGETS ?= BUDGET_control_input=600 BUDGET_register_input=660 BUDGET_words_output=670 \
+  BUDGET_markers_output=660 BUDGET_register_output=670
+
+.PHONY: check-port-shares
+check-port-shares:
+	@mkdir -p $(CHECK_BUILD) $(CHECK_RECORD)
+	@$(flat_env) CHECK_CORNER=slow FLAT_SDC_DIR=$(REPO_DIR)/constraints/guillemot_cti$(CONFIG_SUFFIX) \
+	  SHARE_UNCERTAINTY_PS=26.8 SHARE_GAP_PS=$(SHARE_GAP_PS) $(SHARE_BUDGETS) \
+	  $(ROUTER) -threads $(TOOL_THREADS) -exit $(CHECKS_DIR)/port_shares.tcl > $(CHECK_BUILD)/port_shares.log 2>&1; \
+	result=$$?; grep -E "^(FIGURE|note|SHARE|PORT|no )" $(CHECK_BUILD)/port_shares.log \
+	  | tee $(CHECK_RECORD)/port_shares.txt; [ $$result -eq 0 ]
+
+# The self-test judges the same shares against the released budgets of 320
+# and 250 ps, which the top's measured shares exceed, and passes only if the
+# check fails.
+.PHONY: check-port-shares-selftest
+check-port-shares-selftest:
+	@mkdir -p $(CHECK_BUILD)
+	@if $(MAKE) -s check-port-shares CHECK_RECORD=$(CHECK_BUILD)/selftest SHARE_BUDGETS="BUDGET_control_input=320 \
+	  BUDGET_register_input=320 BUDGET_words_output=250 BUDGET_markers_output=250 BUDGET_register_output=250" \
+	  > $(CHECK_BUILD)/port_shares_selftest.log 2>&1; then \
+	  echo "PORT SHARES SELF-TEST FAIL: the check passed the released budgets"; exit 1; \
+	else \
+	  grep -m 2 "SHARE MISS" $(CHECK_BUILD)/port_shares_selftest.log; \
+	  echo "PORT SHARES SELF-TEST PASS: the check failed as it must"; \
+	fi

@@ -9,7 +9,7 @@ source $::env(ECO1_ROUTER_HOOKS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc worst_slack {delay} {
+proc eco2_worst_slack {delay} {
   set worst 1e9
   foreach corner $::env(CORNERS) {
     set worst [expr {min($worst, [sta::worst_slack -$delay -corner $corner])}]
@@ -29,8 +29,8 @@ proc report_state {label} {
 }
 
 report_state before
-set start_setup [worst_slack max]
-set start_hold [worst_slack min]
+set start_setup [eco2_worst_slack max]
+set start_hold [eco2_worst_slack min]
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -189,7 +189,6 @@ proc use_spare {cluster kind pins} {
       $iterm connect $net
       touch $net
     }
-    $inst setDoNotTouch 1
     [tie_net $cluster] setDoNotTouch 1
     puts [format "ECO2 spare %s (%s) at %s" [$inst getName] [[$inst getMaster] getName] [cluster_place $cluster]]
     return $inst
@@ -499,8 +498,8 @@ dict for {name entry} $start_cells {
   }
 }
 set file [open $::env(REPORTS_DIR)/eco2.rpt w]
-puts $file [format "setup before %.1f ps, after %.1f ps" $start_setup [worst_slack max]]
-puts $file [format "hold before %.1f ps, after %.1f ps" $start_hold [worst_slack min]]
+puts $file [format "setup before %.1f ps, after %.1f ps" $start_setup [eco2_worst_slack max]]
+puts $file [format "hold before %.1f ps, after %.1f ps" $start_hold [eco2_worst_slack min]]
 puts $file "cells added [llength $added]"
 puts $file "cells removed $removed"
 puts $file "cells moved [llength $moved]"
@@ -522,11 +521,11 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $file
 puts "ECO2: [llength $added] cells added, $removed removed, [llength $moved] moved, [llength $resized] resized, [dict size $touched] nets rerouted"
-if {$misses > 0 || [worst_slack max] < 0 || [worst_slack min] < 0 || [llength $added] > 0 || $removed > 0
+if {$misses > 0 || [eco2_worst_slack max] < 0 || [eco2_worst_slack min] < 0 || [llength $added] > 0 || $removed > 0
     || [llength $moved] > 0 || [llength $resized] > 0 || [dict size $touched] > 100
     || $violations > 0 || $antennas > 0 || $faults > 0} {
   puts [format "ECO2 MISS: %d limit pins, setup %.1f ps, hold %.1f ps, %d added, %d removed, %d moved, %d resized, %d nets rerouted, %d router violations, %d antenna violations, %d wiring faults" \
-    $misses [worst_slack max] [worst_slack min] [llength $added] $removed [llength $moved] [llength $resized] \
+    $misses [eco2_worst_slack max] [eco2_worst_slack min] [llength $added] $removed [llength $moved] [llength $resized] \
     [dict size $touched] $violations $antennas $faults]
   exit 1
 }
