@@ -12,6 +12,10 @@ final-partition: $(PARTITION_FINAL_DIR)/link_partition.def
 final-top: $(TOP_FINAL_DIR)/guillemot_cti.def
 eco-top: final-top
 
+# A flow variant can set PARTITION_ECO to 1, and the partition's final
+# results then come from the ECO stage below, as the top's do.
+PARTITION_ECO ?=
+ifneq ($(PARTITION_ECO),1)
 $(PARTITION_FINAL_DIR)/link_partition.def: $(BUILD_DIR)/link_partition/route/link_partition.def
 	rm -rf $(dir $@) && mkdir -p $(dir $@)
 	cp $(PARTITION_RESULTS)/6_final.odb $(dir $@)link_partition.odb
@@ -20,6 +24,7 @@ $(PARTITION_FINAL_DIR)/link_partition.def: $(BUILD_DIR)/link_partition/route/lin
 	cp $(BUILD_DIR)/link_partition/route/link_partition.v $(dir $@)
 	cp $(BUILD_DIR)/link_partition/route/link_partition.gds $(dir $@)
 	cp $< $@
+endif
 
 # ECO ON THE ROUTED TOP
 # The stage reads the routed database with its extracted parasitics at both
@@ -65,3 +70,42 @@ $(TOP_FINAL_DIR)/guillemot_cti.def: $(BUILD_DIR)/guillemot_cti/eco.sha $(BUILD_D
 	$(call write_def,$(TOP_ECO_RESULTS)/6_final.odb,$@.tmp)
 	! grep -q "^ECO MISS" $(TOP_ECO_LOGS)/6_0_eco.log
 	mv $@.tmp $@
+
+# ECO ON THE ROUTED PARTITION
+# The same stage on the routed partition, where PARTITION_ECO is 1.
+ifeq ($(PARTITION_ECO),1)
+PARTITION_ECO_RESULTS = $(BUILD_DIR)/link_partition/orfs/results/asap7/link_partition/eco
+PARTITION_ECO_LOGS    = $(BUILD_DIR)/link_partition/orfs/logs/asap7/link_partition/eco
+PARTITION_ECO_REPORTS = $(BUILD_DIR)/link_partition/orfs/reports/asap7/link_partition/eco
+PARTITION_ECO_INPUTS  = $(BUILD_DIR)/link_partition/route.sha $(LAYOUT_DIR)/eco.mk $(LAYOUT_DIR)/scripts/eco.tcl
+
+$(PARTITION_FINAL_DIR)/link_partition.def: export ECO_SLEW_LIMIT = 320
+$(PARTITION_FINAL_DIR)/link_partition.def: export ECO_SLEW_SHARE = 0.95
+
+$(BUILD_DIR)/link_partition/eco.sha: $(BUILD_DIR)/link_partition/route.sha FORCE
+	$(call stamp,$(PARTITION_ECO_INPUTS))
+
+$(PARTITION_FINAL_DIR)/link_partition.def: $(BUILD_DIR)/link_partition/eco.sha $(BUILD_DIR)/link_partition/route/link_partition.def
+	rm -rf $(PARTITION_ECO_RESULTS) $(PARTITION_ECO_LOGS) $(PARTITION_ECO_REPORTS) $(dir $@)
+	mkdir -p $(PARTITION_ECO_RESULTS) $(dir $@)
+	cp $(PARTITION_RESULTS)/6_final.odb $(PARTITION_ECO_RESULTS)/6_0_start.odb
+	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO_RESULTS)/6_0_start.sdc
+	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_ECO_RESULTS)/6_0_start.spef
+	$(call orfs,link_partition,FLOW_VARIANT=eco RUN_SCRIPT=$(LAYOUT_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run) || true
+	grep -E "^ECO" $(PARTITION_ECO_LOGS)/6_0_eco.log
+	grep -qE "^ECO: (nothing to fix|[0-9]+ cells added)" $(PARTITION_ECO_LOGS)/6_0_eco.log
+	if grep -q "^ECO: nothing to fix" $(PARTITION_ECO_LOGS)/6_0_eco.log; then \
+	  cp $(PARTITION_ECO_RESULTS)/6_0_start.odb $(PARTITION_ECO_RESULTS)/6_1_fill.odb; \
+	fi
+	cp $(PARTITION_ECO_RESULTS)/6_0_start.sdc $(PARTITION_ECO_RESULTS)/6_1_fill.sdc
+	$(call orfs,link_partition,FLOW_VARIANT=eco do-6_report do-gds)
+	cp $(PARTITION_ECO_RESULTS)/6_final.odb $(dir $@)link_partition.odb
+	cp $(PARTITION_ECO_RESULTS)/6_final.spef $(dir $@)link_partition.spef
+	cp $(PARTITION_ECO_RESULTS)/6_1_fill.sdc $(dir $@)link_partition.sdc
+	cp $(PARTITION_ECO_RESULTS)/6_final.v $(dir $@)link_partition.v
+	cp $(PARTITION_ECO_RESULTS)/6_final.gds $(dir $@)link_partition.gds
+	if [ -f $(PARTITION_ECO_REPORTS)/eco.rpt ]; then cp $(PARTITION_ECO_REPORTS)/eco.rpt $(dir $@); fi
+	$(call write_def,$(PARTITION_ECO_RESULTS)/6_final.odb,$@.tmp)
+	! grep -q "^ECO MISS" $(PARTITION_ECO_LOGS)/6_0_eco.log
+	mv $@.tmp $@
+endif

@@ -130,7 +130,7 @@ ECO2_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(SPARE_DIR)/guillemot_cti/orfs OPENROAD_EXE=$(ROUTER) NUM_CORES=$(LAYOUT_CORES) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" TOP_NETLIST=$(SPARE_DIR)/guillemot_cti/synth/guillemot_cti.v \
   TOP_SDC=$(REPO_DIR)/constraints/guillemot_cti_spare/flow.sdc \
-  PARTITION_VIEWS=$(SPARE_DIR)/link_partition/views PARTITION_GDS=$(SPARE_DIR)/link_partition/route/link_partition.gds \
+  PARTITION_VIEWS=$(SPARE_DIR)/link_partition/views PARTITION_GDS=$(SPARE_DIR)/link_partition/final/link_partition.gds \
   FLOW_VARIANT=eco2
 
 $(ECO2_FINAL_DIR)/guillemot_cti.def: $(ECO2_DIR)/layout.sha

@@ -146,6 +146,10 @@ ifeq ($(PARTITION_VIEW_STAGE),place)
 PARTITION_VIEW_INPUT = $(BUILD_DIR)/link_partition/place/link_partition.def
 PARTITION_VIEW_DB    = $(PARTITION_RESULTS)/3_place.odb
 PARTITION_VIEW_SPEF  =
+else ifeq ($(PARTITION_ECO),1)
+PARTITION_VIEW_INPUT = $(PARTITION_FINAL_DIR)/link_partition.def
+PARTITION_VIEW_DB    = $(PARTITION_FINAL_DIR)/link_partition.odb
+PARTITION_VIEW_SPEF  = $(PARTITION_FINAL_DIR)/link_partition.spef
 else
 PARTITION_VIEW_INPUT = $(BUILD_DIR)/link_partition/route/link_partition.def
 PARTITION_VIEW_DB    = $(PARTITION_RESULTS)/6_final.odb
@@ -180,7 +184,10 @@ $(PARTITION_VIEWS_DONE): $(PARTITION_VIEW_INPUT) $(BUILD_DIR)/link_partition/vie
 TOP_NETLIST ?= $(BUILD_DIR)/guillemot_cti/synth/guillemot_cti.v
 TOP_SDC     ?= $(REPO_DIR)/constraints/guillemot_cti$(CONFIG_SUFFIX)/flow.sdc
 TOP_RESULTS  = $(BUILD_DIR)/guillemot_cti/orfs/results/asap7/guillemot_cti/base
-PARTITION_GDS = $(BUILD_DIR)/link_partition/route/link_partition.gds
+# With PARTITION_ECO set to 1 (flow/eco.mk) the partition's final results
+# come from its ECO stage, and the top reads those.
+PARTITION_ROUTED = $(if $(filter 1,$(PARTITION_ECO)),$(PARTITION_FINAL_DIR),$(BUILD_DIR)/link_partition/route)
+PARTITION_GDS = $(PARTITION_ROUTED)/link_partition.gds
 export TOP_NETLIST TOP_SDC PARTITION_VIEWS PARTITION_GDS
 
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(LAYOUT_EXTRA_INPUTS) \
@@ -196,7 +203,7 @@ TOP_CTS_INPUTS = $(BUILD_DIR)/guillemot_cti/place.sha \
   $(addprefix $(LAYOUT_DIR)/scripts/,cts_pre.tcl cts_post.tcl)
 # The partition's GDS carries the time it was written, so its routed DEF
 # stands for it here.
-TOP_ROUTE_INPUTS = $(BUILD_DIR)/guillemot_cti/cts.sha $(BUILD_DIR)/link_partition/route/link_partition.def \
+TOP_ROUTE_INPUTS = $(BUILD_DIR)/guillemot_cti/cts.sha $(PARTITION_ROUTED)/link_partition.def \
   $(addprefix $(LAYOUT_DIR)/scripts/,top_groute.tcl top_layer_rc.tcl final_corners.tcl)
 
 $(BUILD_DIR)/guillemot_cti/floorplan.sha: $(TOP_NETLIST) $(PARTITION_VIEWS_DONE) FORCE

@@ -22,12 +22,13 @@ source $released_dir/resets.sdc
 source $released_dir/crossings.sdc
 
 # In test mode core_rst_n passes the reset synchronizers and drives the reset
-# logic of the registers. The top bounds that port at 741 ps and takes up to
-# 200 ps to reach the partition pins (run spare_layout_2), so the layout keeps
-# the partition's side within 480 ps. Laid out to the budgets from the top
-# without this bound, the partition took 591 ps, and the top missed its bound
-# by 50 ps and the flat shift check by 18 ps.
-set_max_delay 480 -ignore_clock_latency -from [get_ports core_rst_n]
+# logic of the registers. The top bounds that port at 741 ps in its layout
+# and takes up to 200 ps of it to reach the partition pins (run
+# spare_layout_2), so the partition's side is bounded at 540 ps. Without the
+# bound it took 591 ps, and the flat shift check missed by 18 ps. A bound of
+# 480 ps added reset buffers that left 19 routing violations at the deskew
+# buffers' pins (run spare_layout_3).
+set_max_delay 540 -ignore_clock_latency -from [get_ports core_rst_n]
 
 # Both test pins are static in every mode, where sign-off holds them by case
 # analysis, so they are bounded as asynchronous inputs to one core period.
