@@ -54,7 +54,7 @@ output_ns = [-0.04, 0.67]
 
 [[timing.port]]
 name = ["word_*"]
-output_ns = [-0.04, 0.67]
+output_ns = [-0.04, 0.66]
 
 [[timing.port]]
 name = ["link_*", "realign_ack"]
