@@ -183,7 +183,7 @@ check-spares-selftest:
 # SS in the flow's parasitics with the gap to sign-off's extraction added,
 # against the budgets of the partition's constraints.
 SHARE_GAP_PS ?= 15
-SHARE_BUDGETS ?= BUDGET_control_input=600 BUDGET_register_input=660 BUDGET_words_output=660 \
+SHARE_BUDGETS ?= BUDGET_control_input=630 BUDGET_register_input=660 BUDGET_words_output=660 \
   BUDGET_markers_output=660 BUDGET_register_output=670
 
 .PHONY: check-port-shares

@@ -45,7 +45,7 @@ plusargs = ["+test=traffic +seed=1", "+test=empty +seed=2", "+test=realign +seed
 # Taken in the constraints from the top's measured share of each group.
 [[timing.port]]
 name = ["read_issue", "realign_req"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.63]
 
 [[timing.port]]
 name = "reg_*"

@@ -8,6 +8,11 @@ source $released_dir/derates.sdc
 source /opt/signoff/sdc.tcl
 source $sdc_dir/phy.sdc
 source $released_dir/ring.sdc
+# The flat check counts ring_ready from the mean clock arrival over both
+# levels, which the base's later partition registers move after the top's
+# own mean, and it missed by 1.5 ps into the ring buffer's stall registers
+# (run spare_layout_7). The layout takes 20 ps off the port's side.
+set_input_delay {*}$ring_clock -max 511 [get_ports ring_ready]
 source $released_dir/ahb.sdc
 source $released_dir/strobe.sdc
 source $released_dir/scan.sdc
