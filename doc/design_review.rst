@@ -218,3 +218,49 @@ the plan, the grade's limits and the specification (Speed grade 1.2 GHz).
      - low
      - The integration notes state it.
      - The grade's hand-off SDC, read back (run ``grade_handoff``).
+
+Review of the spare base and ECO 2 plan
+---------------------------------------
+
+The plan of the spare base and ECO 2 was reviewed against the requirements,
+the three new limits files and the released RTL of the register handshake,
+before either was laid out. The spare counts, distances, utilization, the
+budget arithmetic at 546 ps, the nets-rerouted goal and the local timing of
+a spare-built path held up. The five findings below went into the plan, the
+RTL patch, the testbench patch and the base's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A ten-cycle hold after a core reset is too short: a 0.2 ns reset just after an hclk edge, with a write two hclk edges later, reaches the core's edge detector after the hold, and the write is performed and ends with ERROR. A hold longer than about 20 cycles swallows the first access after CORE_IN_RESET falls and hangs the bus.
+     - high
+     - The window is derived from both bounds at 250 MHz and 1,122 MHz: the latest dropped request rises at core cycle 9 after the release and the earliest new one at cycle 22. The hold is 15 cycles, a four-bit counter that stops at 15, with 6 cycles of margin at each end (specification, Spare base and ECO 2).
+     - Reset window sweep (``make eco2-window-bench``), 12 reset lengths from 0.2 to 100 ns against 16 phases to hclk, with a write at the latest start that the slave still takes and a new access at the earliest: 1,281 writes pass on ECO 2 in functional mode. A sweep of the hold length on scratch copies passed holds of 8 to 21 cycles and failed 6, 7, 22 and 24, so the sweep sees both ends.
+   * - S2
+     - A reset during a write whose request is already high is handled since release 1.0, so that case passes on the base and proves nothing. Reads have no side effect.
+     - high
+     - The extended resets run places 16 pulses of 0.2 to 2.6 ns by time across a SCRATCH write's address phase in 0.25 ns steps, reads SCRATCH back after each ERROR and expects its reset value, and makes a write and a read just after CORE_IN_RESET falls after long resets. Reads are checked only for ERROR and for ending.
+     - ``make eco2-base-bench``: the run fails on the spare base's RTL (SCRATCH reads the written value after a write answered ERROR, 0.2 ns reset at 0.125 ns after the address phase's edge) and passes on ECO 2 (``make eco2-bench``). The same on the final netlists is listed in ``runs/eco2.rst``.
+   * - S3
+     - Spare flops on clk_core alone leave the rx_clk and hclk logic without a metal fix, and a spare flop cannot change trees later.
+     - medium
+     - Each cluster's flops hang on the tree of the registers nearest to it: rx_clk in the partition's receiver and write side, hclk beside the AHB slave, clk_core elsewhere. Each clock gets at least one cluster.
+     - The spare map check (``make check-spares``, records ``runs/checks/spare/spares_*.txt``) gives each spare flop's clock, and the clock tree checks count them in every tree's skew.
+   * - S4
+     - Budgets set at the flow's share are still too kind, since sign-off read 14 ps more on these wire-heavy paths at the grade, and a share measured once on a top closed against the old partition may change.
+     - medium
+     - The share was measured on the base's first top in sign-off's parasitics, per port group (572 to 636 ps), and the budgets are set 24 to 39 ps above it (600 to 670 ps). The final top's shares are checked against the budgets with the measured gap of 15 ps added, as one of the base's own checks, which fails on the released budgets.
+     - ``make check-port-shares`` and its self-test on the final top (records ``runs/checks/spare/port_shares.txt``); before and after in ``runs/spare_base.rst``.
+   * - S5
+     - In test mode the reset synchronizers and the catch are bypassed, a short core pulse resets the core without raising CORE_IN_RESET, and a hold would swallow the next request and hang the bus where release 1.0 performs the access.
+     - medium
+     - The hold is qualified by ``test_mode`` low, one spare NOR2 on the static ``test_mode`` net, and a test-mode access behaves as released. The claim is stated for functional mode.
+     - The reset window sweep with ``+mode=test``: 450 writes made after the pulse are performed and end on ECO 2, as on the base. A hold without the qualification failed that sweep on a scratch copy (54 writes).
+

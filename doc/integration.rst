@@ -628,6 +628,191 @@ hand-off constraints (run ``grade_handoff``), is the same in both modes:
      - +8.9
      - 5,239, 5.90% of cells
 
+Spare base and ECO 2
+--------------------
+
+The spare base (configurations ``link_partition_spare`` and
+``guillemot_cti_spare``, views from ``make spare-handoff`` in
+``build/spare/handoff/``) and ECO 2 (``guillemot_cti_eco2``, views from
+``make eco2-handoff`` in ``build/spare/handoff_eco2/``, with the base's
+partition) have the released ports, clocks, outline, pins, bump array and
+modes. Every pin stands at its release 1.0 place. ``rx_data_N`` is budgeted
+from ``rx_clk_N`` at the block's pin in functional mode (1.0 ns max, 0.15 ns
+min), as at the grade. The chip sees no other change at the ports.
+
+Spare map
+~~~~~~~~~
+
+Each partition holds 10 clusters and the top 13, each of 21 gates, five
+flops and a tie cell (specification, Spare base and ECO 2). The map of the
+final levels, each spare with its kind, place and clock and the distance
+from every register to the nearest cluster, is
+``runs/checks/spare/spares_link_partition.txt`` and
+``spares_guillemot_cti.txt``, from ``make spare-checks``. ECO 2 uses 17
+spares, 15 of the top's cluster 06 and two of its cluster 09, listed in
+``runs/checks/eco2/spares_guillemot_cti.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters by clock
+     - Spare cells
+     - Farthest register
+   * - ``link_partition``
+     - 8 on ``rx_clk``, 2 on ``clk_core``
+     - 260
+     - 18.8 um
+   * - ``guillemot_cti``
+     - 12 on ``clk_core``, 1 on ``hclk`` (cluster 09, beside the AHB slave)
+     - 338
+     - 41.4 um
+
+A metal fix takes spares of the cluster nearest the logic that it changes.
+Spare flops keep their tree and cannot move to another, and they are not on
+any scan chain, so a fix that adds state on ``rx_clk`` must use a partition
+cluster on ``rx_clk``, and one on ``hclk`` the top's cluster beside the AHB
+slave.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The base's partition is laid out to budgets taken from the top's measured
+share of each group of its clk_core ports, counted from the mean clock
+arrival at the partition's registers. These replace the released 320 and
+250 ps, which assumed 190 ps of top wire. A chip that uses the partition in
+another top must keep its share of each path within them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget
+     - First top, sign-off
+     - Final top, flow + gap
+   * - ``read_issue``, ``realign_req``
+     - in
+     - 630 ps
+     - 572.1 ps
+     - 592.3 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 660 ps
+     - 626.6 ps
+     - 609.7 ps
+   * - ``word_valid``, ``word_data``
+     - out
+     - 660 ps
+     - 635.7 ps
+     - 581.9 ps
+   * - ``link_words``, ``link_status``, ``realign_ack``
+     - out
+     - 660 ps
+     - 621.2 ps
+     - 585.9 ps
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 670 ps
+     - 634.4 ps
+     - 579.0 ps
+
+Hold keeps the released 0 ps for inputs and -40 ps for outputs. The first
+top is run ``spare_top_1`` and the final one ``spare_layout_8``
+(``runs/spare_base.rst``).
+
+ECO 2 across a short core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In functional mode (``test_mode`` low), after ECO 2, a core register access
+that ends with ERROR has not been performed, and every access ends. The
+register file ignores a request for 15 core cycles after its synchronized
+reset releases. A request raised just before the slave saw CORE_IN_RESET
+reaches it by the 9th cycle and is dropped, so the access ends with ERROR,
+and software finds the register at its reset value. The first access that
+the slave takes after CORE_IN_RESET falls reaches the register file at the
+22nd cycle at the earliest and is performed. These counts hold for hclk at
+250 MHz and clk_core at 1,122 MHz, and the hold serves clk_core from 850 MHz
+to 1.75 GHz at that hclk.
+
+In test mode the hold is off and the register file behaves as in release
+1.0. A core pulse of up to about 3 ns can then reset the core while a write's
+request is high without CORE_IN_RESET rising, and that access is never
+answered. Test programs must not pulse ``core_rst_n`` while a register
+access is in flight. An access that the core performs in its last cycles
+before any core reset can still end with ERROR, and the reset leaves its
+register at the reset value.
+
+The spare base and every earlier release keep the released behaviour: such
+an access can be performed and still end with ERROR.
+
+Insertion and hold by corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion from each clock port of the base, flat across both levels with
+the final parasitics (``guillemot_cti_clock_insertion.rpt``, run
+``spare_handoff``). ECO 2 changes no clock net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Registers
+     - SS least, mean, most (ps)
+     - FF least, mean, most (ps)
+   * - ``clk_core``, all levels
+     - 11,050
+     - 328.4, 407.0, 427.4
+     - 182.1, 225.1, 249.1
+   * - ``clk_core``, top's own registers
+     - 6,826
+     - 331.0, 410.4, 427.4
+     - 182.1, 223.3, 234.0
+   * - ``clk_core``, partition registers
+     - 4,224
+     - 328.4, 401.5, 418.5
+     - 186.3, 227.9, 249.1
+   * - ``rx_clk_0`` to ``rx_clk_3``
+     - 2,887 each
+     - 158.3 to 159.0, 205.6 to 206.4, 238.5 to 239.2
+     - 82.7 to 83.1, 110.4 to 110.8, 129.1 to 129.6
+   * - ``hclk``
+     - 97
+     - 78.8, 93.8, 94.8
+     - 43.9, 52.9, 54.1
+
+The register counts include the spare flops, which hang on the trees. The
+cluster finder's ring registers should be clocked about 410.4 ps (SS) and
+223.3 ps (FF) after the ``clk_core`` edge at the block's port.
+
+Hold by corner, from the final databases with the flow's extraction and the
+hand-off constraints, is the same in both modes (runs ``spare_handoff`` and
+``eco2_handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Hold buffers
+   * - ``link_partition``
+     - +27.9
+     - +16.1
+     - +7.8
+     - 710
+   * - ``guillemot_cti``, base, partitions by their models
+     - +26.0
+     - +16.8
+     - +8.8
+     - 3,841
+   * - ``guillemot_cti``, ECO 2
+     - +26.0
+     - +16.8
+     - +8.9
+     - 3,841
+
 Ring read port and software
 ---------------------------
 

@@ -621,6 +621,98 @@ input registers, which capture the partitions' ``word_data`` after about
 ``clk_core`` tree by two buffers under their clock gate, because the paths
 out of them had 95.7 ps to spare and the paths into them missed by 14.2 ps.
 
+Spare base and ECO 2
+--------------------
+
+The spare base is release 1.2's function laid out again from synthesis to GDS
+at the released clocks, under ``link_partition_spare`` and
+``guillemot_cti_spare``, so that later fixes can be made in metal alone. The
+outlines, pin places, partition places, channels, macro places, grids and
+bump array are the released ones, and pins are fixed at their release 1.0
+places as at the grade. ``rx_data`` is timed from ``rx_clk`` at the pin, as
+at the grade. Two things differ from release 1.2.
+
+Spare cells stand at both levels in clusters of one mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Count
+   * - INVx2, BUFx2
+     - 2 each
+   * - NAND2x1, NOR2x1, OR2x2
+     - 2 each
+   * - AND2x2, XOR2x1
+     - 3 each
+   * - AOI21x1
+     - 1
+   * - OAI21x1
+     - 4
+   * - SDFHx1 (partition: 4 and one SDFLx1)
+     - 5
+   * - TIELOx1, which ties every input but the clock
+     - 1
+
+All are LVT, the threshold of the design's flops. A cluster builds a four-bit
+counter with its reset, small logic or a delay. The clusters stand on a grid
+over the standard-cell area (2 by 5 in the partition, 3 by 9 at the top), each
+grid point where registers are nearest to it, moved clear of macros and
+blockages. At the top, points where registers are sparse are dropped while
+every register keeps a cluster within 45 um. That gives 10 clusters (260
+cells) in each partition and 13 (338 cells) at the top, about 1.3% and 1.5%
+of the standard cells. Every register is within 30 um (partition) or 50 um
+(top) of a cluster. The clusters are placed after global placement and scan
+stitching. Gates and ties are dont_touch. Flops are left free and keep their
+scan pins tied, so they stay out of the chains, and each hangs on the tree of
+the registers around it: ``rx_clk`` in a partition's receiver and write
+side, ``hclk`` beside the AHB slave and ``clk_core`` elsewhere. They count in
+that tree's skew, and the utilization, channel, hold-buffer and SLVT figures
+count the spares.
+
+The partition's port budgets toward the top are taken from the top. The
+released 320 ps (inputs) and 250 ps (outputs) assumed 190 ps of top wire.
+The base's first top measured the top's share of each group of clk_core
+ports, flat at SS in sign-off's parasitics, at 572 to 636 ps, so the
+partition is laid out to budgets of 600 to 670 ps (its constraints give the
+table), and the final top's shares are checked against them as an own check,
+with the 15 ps that sign-off's extraction read over the flow's on those
+paths. The partition also bounds ``core_rst_n`` to 540 ps in its layout, so
+that the test-mode reset path keeps the top's bound.
+
+ECO 2 is a functional fix made in metal alone on the base's final top, under
+``guillemot_cti_eco2``. It closes the short core reset weakness of release
+1.0. The core register file holds its request edge detector at "already
+seen" for 15 core cycles after every core reset, by a four-bit counter
+(``reset_hold``) that counts from 0 to 15 and stops, qualified by functional
+mode:
+
+- A request raised by the slave just before it sees CORE_IN_RESET reaches
+  the detector by the 9th core cycle after the release, at 250 MHz hclk and
+  1,122 MHz clk_core. It is dropped, so the access ends with ERROR and is not
+  performed.
+- The first access that the slave can start after CORE_IN_RESET falls
+  reaches the detector at the 22nd cycle at the earliest, after the hold,
+  and is performed as before. A longer hold would leave that access without
+  an answer.
+- The margin is 6 cycles at each end. The latest dropped request is at
+  ceil(2 x hclk period / clk_core period) and the earliest new one at
+  floor(5 x hclk period / clk_core period), so the 15-cycle hold serves
+  clk_core from 850 MHz to 1.75 GHz at hclk 250 MHz, with one cycle allowed
+  for a late synchronizer at each end.
+- With ``test_mode`` high the reset synchronizers and the catch are
+  bypassed, a short pulse can reset the core without raising CORE_IN_RESET,
+  and a hold would drop the next request and hang the bus. The hold is off
+  in test mode, where the register file behaves as released. The claim holds
+  in functional mode.
+
+The fix is ``eco/eco2_rtl.patch``, applied after ECO 1's patch, and the
+testbench change ``eco/eco2_tb.patch`` extends the resets run and adds the
+reset window sweep (``tb/reset_window_tb.sv``). The layout builds the
+counter from one cluster's four flops, three XOR2, three AND2, an inverter
+and four OAI21, and the hold from a NOR2 and an OR2 of the cluster beside the
+register file, by changing wires and vias alone.
+
 Known weaknesses
 ----------------
 
@@ -638,9 +730,29 @@ closed.
 - A core reset shorter than two hclk cycles can end before CORE_IN_RESET
   rises. A core register access already under way is then performed after
   the reset and still ends with ERROR, so software cannot tell whether a
-  write took effect. Release 1.0 behaves so for every core register, and ECO 1
-  keeps its logic. A fix would hold the core's request edge detector for
-  about ten cycles after the reset. No testbench run makes such a pulse.
+  write took effect. Releases 1.0 to 1.3 and the spare base behave so for
+  every core register. ECO 2 alone closes it in functional mode (section
+  Spare base and ECO 2), and the extended resets run fails on the base and
+  passes on ECO 2.
+- In test mode the reset synchronizers are bypassed, and a core pulse of up
+  to about 3 ns can reset the core while a register write's request is high
+  without CORE_IN_RESET ever rising. The core then takes the request as
+  already seen and never acknowledges it, and the bus hangs with
+  ``hreadyout`` low. A pulse over an hclk edge can also end a write with
+  ERROR after it was performed. Every release behaves so, and ECO 2 keeps it,
+  since its hold is off in test mode. It was found by the reset window
+  sweeps, and the project's sweep makes test-mode accesses only after the
+  pulse has ended.
+- An access that the core performs in its last cycles before a core reset
+  can end with ERROR, because the reset clears the acknowledge before the
+  hclk side sees it. The reset then clears every register that such a write
+  can reach, so software reads the reset values as if the access had not
+  been performed.
+- ECO 1's unit testbench of the register file fails on ECO 2's RTL at its
+  first access, which comes 8 core cycles after the reset, inside the hold,
+  and leaves the new ``test_mode`` input unconnected. Through the block's
+  ports no request can reach the register file before the 22nd cycle. The
+  unit testbench runs for ECO 1 only.
 - A 3-link partition (``LINKS_PER_PARTITION`` = 3) is not built; the gearbox
   that it needs does not exist, and only 4 is supported.
 - A link that misses the orbit marker by its arming delay waits a whole orbit,

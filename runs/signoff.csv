@@ -79,3 +79,19 @@ link_partition_1g2,setup_slack_ns,0.156816
 link_partition_1g2,synth_cells,16834
 link_partition_1g2,timed_endpoints,17132
 link_partition_1g2,wire_length_um,104710
+link_partition_spare,bench_event_latency_cycles,21
+link_partition_spare,bench_event_period_cycles,168
+link_partition_spare,bench_readout_cycles,112
+link_partition_spare,cell_area_um2,3016.4
+link_partition_spare,core_area_um2,6878.14
+link_partition_spare,die_area_um2,7263.29
+link_partition_spare,excepted_endpoints,5676
+link_partition_spare,exceptions,8
+link_partition_spare,hold_slack_ns,0.009096
+link_partition_spare,max_delays_ns,0.891
+link_partition_spare,period_ns,0.891
+link_partition_spare,power_mw,16.779
+link_partition_spare,setup_slack_ns,0.012477
+link_partition_spare,synth_cells,16876
+link_partition_spare,timed_endpoints,17132
+link_partition_spare,wire_length_um,105373
