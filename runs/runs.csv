@@ -140,3 +140,20 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-22,release_1_3_second,9756ecb,all,signoff,,,,,,,,"make signoff SIGNOFF_FLAGS=""-j 6"" in a clean clone with the locked limits beside it, 113 min: DEFs 819c3199, 0c4a3f45, 9e512a01, 5ee89d75, a2f6a2d9 as recorded; five SIGNOFF PASS (29, 30, 31, 29, 30); hand-off views of ECO 1 and the grade PASS; exit 2, since the released own checks stopped when a stamp race with ECO 1's checks laid the partition out again; logs not kept"
 2026-12-22,release_1_3_final,093c1b4,all,signoff,0.0550,,0.0093,,,,,"make signoff SIGNOFF_FLAGS=""-j 6"" in a clean clone with the locked limits beside it, 111 min, exit 0: DEFs 819c3199, 0c4a3f45, 9e512a01, 5ee89d75, a2f6a2d9 as recorded; every own check passed on the released levels, ECO 1 and the grade; five SIGNOFF PASS with the release bars and lock judged (29, 30, 31, 29, 30); grade top +55.0 ps setup, +9.3 ps hold, 149.35 mW; hand-off views of ECO 1 and the grade PASS"
 2026-12-22,ci_stamp_fix,46d2ed9,both,early_signoff,,,,,,,,".ci/run in a fresh clone with an empty HOME beside the release run: pass, 645 s, exit 0"
+2026-12-22,spare_top_1,72e5427,both,route,0.0267,,0.0100,,0,,,"spare base, first layout, partition with the released budgets: partition clk_core +301.0 ps, rx_clk +303.6 ps; top +26.7 ps setup, +10.0 ps hold (FF); partition 10 spare clusters (260 cells), top 16 (416); top's share of the partition's clk_core port paths flat at SS, sign-off's parasitics: 572.1, 626.6, 635.7, 621.2, 634.4 ps (flow 585.0, 625.3, 629.5, 606.1, 630.4); partition SIGNOFF FAIL on record alone (28 passed); top sign-off timing read one pin at 323.7 ps of slew"
+2026-12-22,spare_layout_2,4f9f53a,both,route,0.0110,,0.0101,,0,,,"budgets from the top (600 to 670 ps) and the top's spares thinned to 13 clusters (338 cells): partition +0.9 ps in the flow, sign-off +10.1 ps setup, +8.3 ps hold; top clk_core +11.0 ps, but its layout bound on core_rst_n missed by 50.2 ps (591 ps inside partition 0) and the flat shift check by 18.1 ps; scan and floorplan checks counted the spare flops as unchained (fixed in the checks)"
+2026-12-22,spare_layout_3,8650d8f,link_partition,route,,,,38,19,,,"partition core_rst_n bounded to 480 ps in its layout: 583 hold buffers, global route left an overflow of 38 and detailed routing stopped at 19 violations at the deskew buffers' pins; top not laid out"
+2026-12-22,spare_layout_4,ce5dfc1,both,route,-0.0021,,0.0025,,0,,,"core_rst_n bound 540 ps: partition routed clean, -2.1 ps in the flow, sign-off +13.9 ps setup and +8.6 ps hold but three pins at 364 ps of slew (limit 320); top +47.9 ps, path delay +86.8 ps"
+2026-12-22,spare_layout_5,ce5dfc1,link_partition,eco,,,,,3,,,"an ECO stage on the routed partition: it resized the slew drivers, and its detailed route left three shorts at the deskew buffers' pins; stopped"
+2026-12-22,spare_layout_6,43b8522,link_partition,eco,-0.0005,,0.0017,,0,,,"slew and load repaired to 90% at every stage of the partition: routed clean with no slew miss; the ECO stage resized two cells and stopped at -0.5 ps on word_data at the 670 ps budget"
+2026-12-22,spare_layout_7,43b8522,both,eco,0.0178,,0.0058,,0,,,"word outputs budgeted at 660 ps: partition +4.3 ps, top +17.8 ps, hold +5.8 ps (FF); own checks: port shares missed (control inputs 596.4 ps flow, 611.4 with the gap, budget 600) and flat func setup -1.5 ps from ring_ready; partition SIGNOFF PASS (28 checks) in a run with --record"
+2026-12-22,eco2_layout_1,7e82b11,guillemot_cti,eco2,-0.0502,,0.0100,,0,,,"ECO 2 on base spare_layout_2: 17 spares, 22 nets routed again in the held route with no violation, 0 cells added, removed, moved or resized; ECO2 MISS on the base's core_rst_n bound alone"
+2026-12-22,eco2_layout_2,43b8522,guillemot_cti,eco2,0.0167,,0.0058,,0,,,"ECO 2 on base spare_layout_7: counter from cluster 09, 21 nets routed again, clean; base laid out again after it"
+2026-12-22,spare_layout_8,2be7305,both,eco,0.0386,,0.0095,,0,,,"control inputs budgeted at 630 ps, ring_ready 20 ps tighter in the top's layout: partition +7.1 ps setup, +9.3 ps hold (FF), ECO nothing to fix; top +38.6 ps, +9.5 ps, one driver resized; every own check passed (spare_checks): spare map 18.8 and 41.4 um, shares 592.3, 609.7, 581.9, 585.9, 579.0 ps with the 15 ps gap, flat func +20.3 ps (SS), hold +8.8 ps (FF)"
+2026-12-22,eco2_layout,2be7305,guillemot_cti,eco2,0.0386,,0.0096,,0,,,"ECO 2 on the final base: counter from cluster 06, gates from cluster 09, 17 spares, 22 nets routed again, 0 cells added, removed, moved or resized, no router, antenna or wiring fault; every own check passed (eco2_checks)"
+2026-12-22,eco2_benches,7e82b11,guillemot_cti,bench,,,,,,,,"extended resets run fails on the base's RTL (SCRATCH reads the written value after ERROR, 0.2 ns pulse at 0.125 ns) and passes on ECO 2's with all 12 runs; reset window sweep fails on the base in functional mode (113 writes at 95 of 192 points) and passes on ECO 2 in both modes (1,281 and 450 writes)"
+2026-12-22,eco2_window_hold_lengths,uncommitted,guillemot_cti,bench,,,,,,,,"scratch copies of the register file with other hold lengths under the reset window sweep: 8 to 21 cycles pass, 6 and 7 fail at the lower end, 22 and 24 hang at the upper end; a hold without the test-mode qualification fails the test-mode sweep (54 writes)"
+2026-12-22,eco2_netlist_benches,2be7305,guillemot_cti,bench,,,,,,,,"extended resets run on the final netlists with delay-free cell models: fails on the base's top and partition at 13183.8 ns as on the RTL (67 s), passes on ECO 2's top (122 s)"
+2026-12-22,spare_partition_signoff,2be7305,link_partition,signoff,0.0125,,0.0091,,,,,"signoff run signoff/link_partition_spare.toml --record on spare_layout_8: SIGNOFF PASS, 28 checks, 16.78 mW; figures written to runs/signoff.csv"
+2026-12-22,spare_handoff,2be7305,both,handoff,,,,,,,,"make spare-handoff: HANDOFF TIMING and LAYOUT VIEWS PASS for both levels; hold at SS, TT, FF: partition +27.9, +16.1, +7.8 ps; top +26.0, +16.8, +8.8 ps"
+2026-12-22,eco2_handoff,2be7305,guillemot_cti,handoff,,,,,,,,"make eco2-handoff: views of the base's partition and ECO 2's top written and read back, PASS; top hold +26.0, +16.8, +8.9 ps"
