@@ -717,8 +717,10 @@ another top must keep its share of each path within them:
      - 634.4 ps
      - 579.0 ps
 
-Hold keeps the released 0 ps for inputs and -40 ps for outputs. The first
-top is run ``spare_top_1`` and the final one ``spare_layout_8``
+In sign-off's parasitics the final top takes 570.4, 583.2, 573.1, 565.6
+and 571.7 ps of the five groups (run ``spare_top_signoff``). Hold keeps the
+released 0 ps for inputs and -40 ps for outputs. The first top is run
+``spare_top_1`` and the final one ``spare_layout_8``
 (``runs/spare_base.rst``).
 
 ECO 2 across a short core reset

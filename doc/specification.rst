@@ -674,7 +674,7 @@ The partition's port budgets toward the top are taken from the top. The
 released 320 ps (inputs) and 250 ps (outputs) assumed 190 ps of top wire.
 The base's first top measured the top's share of each group of clk_core
 ports, flat at SS in sign-off's parasitics, at 572 to 636 ps, so the
-partition is laid out to budgets of 600 to 670 ps (its constraints give the
+partition is laid out to budgets of 630 to 670 ps (its constraints give the
 table), and the final top's shares are checked against them as an own check,
 with the 15 ps that sign-off's extraction read over the flow's on those
 paths. The partition also bounds ``core_rst_n`` to 540 ps in its layout, so

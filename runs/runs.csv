@@ -157,3 +157,5 @@ date,run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um
 2026-12-22,spare_partition_signoff,2be7305,link_partition,signoff,0.0125,,0.0091,,,,,"signoff run signoff/link_partition_spare.toml --record on spare_layout_8: SIGNOFF PASS, 28 checks, 16.78 mW; figures written to runs/signoff.csv"
 2026-12-22,spare_handoff,2be7305,both,handoff,,,,,,,,"make spare-handoff: HANDOFF TIMING and LAYOUT VIEWS PASS for both levels; hold at SS, TT, FF: partition +27.9, +16.1, +7.8 ps; top +26.0, +16.8, +8.8 ps"
 2026-12-22,eco2_handoff,2be7305,guillemot_cti,handoff,,,,,,,,"make eco2-handoff: views of the base's partition and ECO 2's top written and read back, PASS; top hold +26.0, +16.8, +8.9 ps"
+2026-12-22,ci_spare_eco2,5fcb70e,both,early_signoff,,,,,,,,".ci/run in a fresh clone with an empty HOME, with the spare base's and ECO 2's function checks and ECO 2's benches on ECO 2 and on the base: pass, 842 s, exit 0"
+2026-12-22,spare_top_signoff,2be7305,guillemot_cti,signoff,,,,,,,,"top's share of the partition's clk_core port groups on the final top, flat at SS in the parasitics of its sign-off run: 570.4, 583.2, 573.1, 565.6, 571.7 ps against budgets of 630, 660, 660, 660, 670 ps"

@@ -63,45 +63,54 @@ each partition's registers (342 to 392 ps):
      - Share, flow
      - Share, sign-off
      - New budget
-     - Share on the final top (flow + 15 ps)
+     - Final top, flow + 15 ps
+     - Final top, sign-off
    * - ``read_issue``, ``realign_req``
      - 320 ps
      - 585.0 ps
      - 572.1 ps
      - 630 ps (600 ps up to run ``spare_layout_7``)
      - 592.3 ps
+     - 570.4 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 320 ps
      - 625.3 ps
      - 626.6 ps
      - 660 ps
      - 609.7 ps
+     - 583.2 ps
    * - ``word_valid``, ``word_data``
      - 250 ps
      - 629.5 ps
      - 635.7 ps
      - 660 ps
      - 581.9 ps
+     - 573.1 ps
    * - ``link_words``, ``link_status``, ``realign_ack``
      - 250 ps
      - 606.1 ps
      - 621.2 ps
      - 660 ps
      - 585.9 ps
+     - 565.6 ps
    * - ``reg_ack``, ``reg_rdata``
      - 250 ps
      - 630.4 ps
      - 634.4 ps
      - 670 ps
      - 579.0 ps
+     - 571.7 ps
 
 The shares are larger than the grade's 490 and 546 ps, because the top at
 0.891 ns has more of the cycle and its repairs stop at zero slack. Sign-off's
 extraction read up to 15.1 ps more than the flow's on these paths, so the own
-check adds 15 ps to the flow's figure. Each budget is 24 to 39 ps above the
+check adds 15 ps to the flow's figure. Each budget is 24 to 58 ps above the
 sign-off share, 15 ps for that gap and the rest for a second top. The word
 outputs, the partition's tightest paths, were first budgeted at 670 ps and
-are at 660 ps since run ``spare_layout_7``.
+are at 660 ps since run ``spare_layout_7``. On the final top (run
+``spare_layout_8``) sign-off's parasitics read 6.9 to 26.5 ps less than the
+flow's plus the gap, so the own check errs on the safe side there (run
+``spare_top_signoff``, measured on the parasitics of its sign-off).
 
 Layouts
 -------
