@@ -83,7 +83,8 @@ The first attempt ran on a base top that still missed its own reset bound
 nets clean with 17 spares, and the stage failed only on the base's -50.2 ps.
 The second ran clean on base ``spare_layout_7`` (run ``eco2_layout_2``, 21
 nets routed again), which was laid out again after it. On the final base (run
-``eco2_layout``, commit 2be7305) the stage ended clean:
+``eco2_layout``, commit 2be7305, final DEF c0a32e06 by sha256) the stage
+ended clean:
 
 .. code-block:: text
 

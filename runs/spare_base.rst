@@ -164,7 +164,8 @@ Layouts
 The final levels
 ----------------
 
-Run ``spare_layout_8`` (commit 2be7305) gave the final levels, and ``make
+Run ``spare_layout_8`` (commit 2be7305) gave the final levels, with final
+DEFs c5c85e46 (partition) and fc2136a0 (top) by sha256, and ``make
 spare-checks`` passed every own check on them (``runs/checks/spare/``):
 
 .. list-table::
