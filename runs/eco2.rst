@@ -131,5 +131,15 @@ Timing closed with the spares alone, so the spare plan needed no change.
 ECO 1's unit testbench of the register file is not run on ECO 2, because its
 first access comes inside the hold (specification, Known weaknesses).
 
-Not checked here: the ECO's sign-off (``frozen``, ``equiv``, ``rtl`` and the
-goals) is recorded in the release record once it has run.
+Sign-off of ``guillemot_cti_eco2`` in the working build, without the release
+bars (run ``eco2_signoff``, excerpt in ``runs/signoff/spare_eco2/``):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 117 s
+   PASS  rtl          6 of 6 items passed, 167 s
+   PASS  equiv        6 of 6 items passed, 189 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS guillemot_cti_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The release run, from a clean clone with the release bars, has not run yet.
