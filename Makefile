@@ -93,8 +93,8 @@ eco1-function: eco1-unit-bench
 # levels, on both ECOs' tops, on the grade and on the base, the whole
 # sign-off of each configuration with the release bars, one after the other,
 # and last the hand-off views of the partition, of ECO 1's top, of the grade,
-# of the base and of ECO 2's top. Every step runs before the target fails, so one run shows every
-# miss. SIGNOFF_FLAGS passes options to every run, such as --record after a
+# of the base and of ECO 2's top. Every step runs before the target fails, so
+# one run shows every miss. SIGNOFF_FLAGS passes options to every run, such as --record after a
 # change that moves the recorded figures.
 SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = check-scan-shift check-reset-state check-hold-buffers check-clock-tree \
