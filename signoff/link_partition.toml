@@ -68,7 +68,14 @@ reason = "The layout swaps every flop for a scan flop and stitches the chains af
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata"]
+names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]",
+  "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]",
+  "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]",
+  "reg_wdata[19]", "reg_wdata[18]", "reg_wdata[17]", "reg_wdata[16]",
+  "reg_wdata[15]", "reg_wdata[14]", "reg_wdata[13]", "reg_wdata[12]",
+  "reg_wdata[11]", "reg_wdata[10]", "reg_wdata[9]", "reg_wdata[8]",
+  "reg_wdata[7]", "reg_wdata[6]", "reg_wdata[5]", "reg_wdata[4]",
+  "reg_wdata[3]", "reg_wdata[2]", "reg_wdata[1]"]
 reason = "The register bus is 32 bits wide, and the partition's only writable register, PART_CONTROL, has one bit (PRBS_MODE); bits 31 to 1 are not read."
 
 # CLOCK DOMAIN CROSSINGS
