@@ -265,8 +265,12 @@ Port budgets
 
 The budgets are input and output delays of the top's SDC, in ps, against
 the clock named. A ``clk_core`` or ``hclk`` budget counts from the mean clock
-arrival at the block's registers, an ``rx_clk_N`` budget from the clock at the block's port.
-Shift mode keeps every functional budget.
+arrival at the block's registers. The ``rx_data_N`` budget counts from the mean
+``rx_clk_N`` arrival at the capture registers in the hand-off SDC of release
+1.2 (release 1.0's partition and top with ECO 1), and from the clock at the
+block's port in those of the grade, the spare base and ECO 2. The PHY capture
+check times the window from the pin in every release. Shift mode keeps every
+functional budget.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +338,9 @@ two-stage synchronizer of its own domain. The logic behind each synchronizer
 is reset synchronously, so its clock must run while the reset is held. A
 reset ends for the logic at the second rising edge of its clock after the
 port rises, so each clock must also run for at least two cycles after its
-reset rises.
+reset rises. ``rx_clk_N`` may stop only while ``rx_rst_n_N`` is low, and
+``rx_rst_n_N`` rises only after the clock has run again for at least two
+cycles.
 
 No order is required between the resets. The block behaves as follows
 whatever the order:

@@ -39,7 +39,9 @@ Each reset is asserted asynchronously and released through a two-stage reset
 synchronizer of its own domain. A reset ends for the logic at the second rising
 edge of its clock after the port rises, and the port then works from the next
 cycle on. Every clock must run for at least two cycles after its reset port
-rises. With ``test_mode`` high the synchronizers pass the port straight through.
+rises. ``rx_clk_N`` may stop only while ``rx_rst_n_N`` is low, and ``rx_rst_n_N``
+rises only after the clock has run again for at least two cycles. With
+``test_mode`` high the synchronizers pass the port straight through.
 
 Top-level ports
 ---------------
@@ -334,7 +336,8 @@ An event on one link is 60 blocks: the header, 56 data blocks (eta steps 0 to
 block's payload is the sector word of its step, four 16-bit towers, tower t in
 P[16t+15:16t]. Event numbers count up by one per event, modulo 2^16, and crossing
 numbers by six, modulo the orbit length (the ORBIT_LENGTH register). The orbit
-marker is set in the header of the event at crossing 0.
+marker is set in the header of the first event of each orbit, whose crossing
+number is the processor's phase (0 to 5).
 
 The CRC-32 is the Ethernet CRC (polynomial 0x04C11DB7, reflected, preset to all
 ones, final inversion) over the 448 bytes of the 56 payload words, byte b of word
@@ -345,14 +348,15 @@ Receiver behaviour
 
 - Block lock searches the 66 bit offsets. While unlocked, each invalid sync header
   moves the offset by one bit, and 64 valid headers in a row give lock. While
-  locked, 16 invalid headers within one window of 64 blocks drop lock, count a
-  slip and restart the search.
+  locked, 16 invalid headers within one of the consecutive windows of 64
+  headers counted from lock drop lock, count a slip and restart the search.
 - A link that sees ``realign_req`` fall is armed, locked or not. An armed, locked link
   aligns on the first intact header (control sync, type 0x78) with the orbit
   marker set, recording its event and crossing numbers.
 - An aligned link frames by count: a header every 60 blocks. It writes exactly the
   56 payload words that follow each header position, whatever their sync headers,
-  and compares the trailer with its own CRC-32. A damaged header (not control
+  and compares the trailer with its own CRC-32. A trailer that is not intact
+  (control sync, type 0x87) counts as a CRC error. A damaged header (not control
   sync with type 0x78) is counted in HEADER_ERRORS and the event is still
   written. An intact header whose event number is not the previous one plus one
   sets ``fault`` (event number mismatch). So do loss of lock and a write into a
@@ -362,17 +366,22 @@ Receiver behaviour
   (x^31 + x^28 + 1) in the descrambled payload of every block, continuous across
   blocks. The checker predicts each bit from the bits received 28 and 31 bits
   before it, and counts each block with a wrong bit or a non-data sync header in
-  PRBS_ERRORS. Nothing is written and the links do not align.
+  PRBS_ERRORS. Nothing is written and the links do not align. The far end sends
+  PRBS-31 only while PRBS_MODE is set.
 
 Alignment and slots
 -------------------
 
-After the core reset, on ``CONTROL.FORCE_REALIGN``, on any link ``fault``, on any
-``rx_reset`` and on a lost step, the alignment controller drops the event in
-progress and realigns all 16 links through the handshake above. Once every link
-reports ``aligned`` with the same ``marker_event``, it issues steps, one per cycle
-at most, each when every link holds a word that no issued step has claimed. If
-the marker event numbers differ, it realigns again.
+After the core reset, on ``CONTROL.FORCE_REALIGN``, when ``CONTROL.ENABLE`` is
+set again (CONTROL row), on any link ``fault``, on any ``rx_reset`` and on a
+lost step, the alignment controller realigns all 16 links through the handshake
+above. A realignment drops every event that holds a slot and is not yet
+readable, and DROP_COUNT counts each: the event in progress, and from the issue
+of its step 55 until it is readable also the next event, which has then claimed
+the other slot. An event that waits for a free slot holds none and is not
+counted. Once every link reports ``aligned`` with the same ``marker_event``, it
+issues steps, one per cycle at most, each when every link holds a word that no
+issued step has claimed. If the marker event numbers differ, it realigns again.
 
 The bank array holds two events (slots). An event is written only into a free
 slot. While the next event has no free slot, the controller waits. If no slot is
@@ -399,9 +408,12 @@ high, the 112 beats of an event leave in 112 consecutive cycles. ``ring_ready``
 may be held low for any time. Back-pressure never costs alignment: events that
 find no free slot are skipped, and ``ring_crossing`` shows the gap.
 
-Latency: from the ``rx_clk`` edge that captures an event's last payload word on
-the latest link to the first ``ring_valid`` of that event, with ``ring_ready``
-high and a slot free, at most 24 core cycles.
+Latency: from the falling ``rx_clk`` edge at which the capture register takes
+the last bit of step 55's block on the latest link to the first ``ring_valid``
+of that event, with ``ring_ready`` high and a slot free, at most 24 core cycles.
+It is 20.1 to 20.9 core cycles when the latest link has a bit offset other than
+0, and 22.8 to 23.8 at bit offset 0, where the receiver takes the block from the
+older port word.
 
 AHB-Lite slave
 --------------
@@ -423,12 +435,14 @@ transfers (``hsize`` = 2) to word-aligned addresses are supported.
 
 While ``core_rst_n`` is low, the BRIDGE_STATUS.CORE_IN_RESET bit rises within
 three hclk cycles, and stays high until four hclk cycles after ``core_rst_n``
-rises. A core register access that is waiting when the bit rises, or starts while
-it is high, ends with ERROR and is never performed, even after the reset. An
-access that the core performed before its reset ends with OKAY if its
+rises. A core register access that is waiting when the bit rises, or starts
+while it is high, ends with ERROR and is never performed, even after the reset.
+An access that the core performed before its reset ends with OKAY if its
 acknowledgement reaches the slave before the bit rises. While ``hresetn`` is
-low, ``hreadyout`` is high and ``hresp`` low. An access that was in flight in the
-core when ``hresetn`` fell is completed there and its result discarded.
+low, ``hreadyout`` is high, ``hresp`` low and ``irq`` low. ``irq`` follows the
+enabled status again within three hclk cycles after the reset ends. An access
+that was in flight in the core when ``hresetn`` fell is completed there and its
+result discarded.
 
 A core reset shorter than two hclk cycles can end before CORE_IN_RESET has
 risen. An access whose request was already under way is then performed by the
@@ -441,7 +455,8 @@ Register map
 ------------
 
 Byte addresses. RW registers reset to the value given. RO counters count modulo
-2^16 or 2^32 and are never cleared except by reset.
+2^16 or 2^32 and are never cleared except by reset. Bits outside the listed
+fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +480,7 @@ Byte addresses. RW registers reset to the value given. RO counters count modulo
      - CONTROL
      - RW
      - 0x1
-     - bit 0 ENABLE (the controller aligns and issues), bit 4 FORCE_REALIGN (write 1, reads 0)
+     - bit 0 ENABLE (the controller aligns and issues; clearing it drops the event in progress, counted in DROP_COUNT, and stops the controller, and setting it again starts a realignment), bit 4 FORCE_REALIGN (write 1, reads 0)
    * - 0x0014
      - ORBIT_LENGTH
      - RW
@@ -475,7 +490,7 @@ Byte addresses. RW registers reset to the value given. RO counters count modulo
      - STATUS
      - RO
      - 0
-     - bit 0 RUNNING, bit 1 REALIGNING, bits 31:16 aligned flag of each link
+     - bit 0 RUNNING, bit 1 REALIGNING (high from the start of a realignment until every link has aligned and the controller runs), bits 31:16 aligned flag of each link
    * - 0x001C
      - SCRATCH
      - RW
@@ -515,7 +530,7 @@ Byte addresses. RW registers reset to the value given. RO counters count modulo
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 ALIGNED, bit 1 REALIGN, bit 2 SKIP, bit 3 DROP, bit 4 LINK_FAULT (release 1.1)
+     - bit 0 ALIGNED, bit 1 REALIGN, bit 2 SKIP, bit 3 DROP, bit 4 LINK_FAULT (release 1.1). ALIGNED is set when the links have aligned and the controller runs; REALIGN, SKIP and DROP at each count of REALIGN_COUNT, SKIP_COUNT and DROP_COUNT, the realignment that follows every core reset included. A bit that its event sets at the edge of a clearing write reads 1, as LINK_FAULT does.
    * - 0x003C
      - IRQ_ENABLE
      - RW
@@ -587,7 +602,8 @@ edge that takes a copy, or later, returns that copy. A copy that has not been
 refreshed for 256 core cycles (a read captured 256 or more edges after the edge
 that took it), or whose quad is in reset, reads with STALE set and its last
 values. A read never waits on ``rx_clk``. The OVERFLOW, EVENT_MISMATCH and
-LOCK_LOST bits are sticky until the next realignment. A write to SCRATCH and a
+LOCK_LOST bits are sticky until the next realignment. They give the causes seen
+at the edge that set FAULT. A later cause sets nothing. A write to SCRATCH and a
 read of it meet only in order: the bus performs one transfer at a time.
 
 Link fault record

@@ -232,8 +232,11 @@ request, and the links arm for the next marker together. A link that misses the
 marker by its arming delay simply waits an orbit; the others overflow and the
 controller realigns again.
 
-The event in progress is dropped on a realignment. Events already FULL are still
-delivered.
+A realignment drops every event that holds a slot and is not yet readable, and
+DROP_COUNT counts each: the event in progress, and from the issue of its step 55
+until it is readable also the next event, which has then claimed the other slot.
+An event that waits for a free slot holds none and is not counted. Events
+already FULL are still delivered.
 
 The protocol models fixed the following rules of the handshake. Each was found
 as a counterexample, and each is a testbench case.
