@@ -555,6 +555,17 @@ begin
   start_realign();
 end;
 
+-- The controller gives an alignment up 156 cycles after the first link
+-- aligned. The model has no time, so it may do so at any moment between.
+rule "alignment time-out"
+  !core_reset & control = C_WAIT & !realign_cause()
+  & (exists p: part_t do side[p].status.aligned end)
+  & !(forall p: part_t do side[p].status.aligned end)
+==>
+begin
+  start_realign();
+end;
+
 rule "all links aligned"
   !core_reset & control = C_WAIT & !realign_cause()
   & forall p: part_t do side[p].status.aligned end
