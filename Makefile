@@ -145,7 +145,7 @@ signoff:
 	$(MAKE) check-routed > $(BUILD_DIR)/checks_released.log 2>&1 & released=$$!; \
 	$(MAKE) eco1-checks eco1-unit-bench > $(BUILD_DIR)/checks_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) grade-1g2-check-routed > $(BUILD_DIR)/checks_grade_1g2.log 2>&1 & grade=$$!; \
-	$(MAKE) spare-checks eco2-checks eco2-function eco2-base-netlist-bench eco2-netlist-bench > $(BUILD_DIR)/checks_spare.log 2>&1 & spare=$$!; \
+	$(MAKE) spare-checks spare-unmended-bench eco2-checks eco2-function eco2-base-netlist-bench eco2-netlist-bench > $(BUILD_DIR)/checks_spare.log 2>&1 & spare=$$!; \
 	wait $$released || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$spare || status=1; \
 	cat $(BUILD_DIR)/checks_released.log $(BUILD_DIR)/checks_eco1.log $(BUILD_DIR)/checks_grade_1g2.log \
 	  $(BUILD_DIR)/checks_spare.log; \

@@ -382,6 +382,9 @@ the other slot. An event that waits for a free slot holds none and is not
 counted. Once every link reports ``aligned`` with the same ``marker_event``, it
 issues steps, one per cycle at most, each when every link holds a word that no
 issued step has claimed. If the marker event numbers differ, it realigns again.
+In release 1.4 it also realigns again when some link has aligned and not every
+link has 156 core cycles later. Earlier releases wait until the aligned links
+overflow and fault.
 
 The bank array holds two events (slots). An event is written only into a free
 slot. While the next event has no free slot, the controller waits. If no slot is

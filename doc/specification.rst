@@ -229,8 +229,15 @@ all four partitions; each stops its writes, clears both pointers of every buffer
 and acknowledges once its write sides have confirmed and the read side sees the
 cleared pointers. Only after all four acknowledge does the controller release the
 request, and the links arm for the next marker together. A link that misses the
-marker by its arming delay simply waits an orbit; the others overflow and the
-controller realigns again.
+marker waits for the next one. If some link has aligned and not every link has
+156 core cycles (139 ns) later, the controller gives the alignment up and
+realigns again. Legal skew brings the last link within about 128 ns of the
+first, and the links then arm again within about 170 ns of the first
+alignment. That is ahead of the next marker of a link that missed this one,
+since an orbit lasts at least 299.4 ns (ORBIT_LENGTH 12) and the skew is at most
+120 ns, so the next alignment lands at every ORBIT_LENGTH. Releases 1.0 to 1.3
+have no time-out and realign only when the aligned links overflow (Known
+weaknesses).
 
 A realignment drops every event that holds a slot and is not yet readable, and
 DROP_COUNT counts each: the event in progress, and from the issue of its step 55
@@ -633,7 +640,12 @@ at the released clocks, under ``link_partition_spare`` and
 outlines, pin places, partition places, channels, macro places, grids and
 bump array are the released ones, and pins are fixed at their release 1.0
 places as at the grade. ``rx_data`` is timed from ``rx_clk`` at the pin, as
-at the grade. Two things differ from release 1.2.
+at the grade. Three things differ from release 1.2.
+
+The top's RTL carries the alignment time-out of section Realignment, as the
+patch ``eco/realign_rtl.patch`` applied after ECO 1's, and the realign run of
+the testbench gains a short-orbit case (``eco/realign_tb.patch``). The
+partition's RTL is unchanged.
 
 Spare cells stand at both levels in clusters of one mix:
 
@@ -758,12 +770,19 @@ closed.
   unit testbench runs for ECO 1 only.
 - A 3-link partition (``LINKS_PER_PARTITION`` = 3) is not built; the gearbox
   that it needs does not exist, and only 4 is supported.
-- A link that misses the orbit marker by its arming delay waits a whole orbit,
-  while the other links overflow and the controller realigns again.
-- The skew run shows such a first alignment on some seeds (3 among them): a
-  link that has not locked by the first marker misses it, the earliest link's
-  buffer fills to 64 words while it waits, and the controller realigns and
-  recovers. The released 47-block run does the same on those seeds. A probe
+- Releases 1.0 to 1.3 retry a failed alignment only when the aligned links
+  overflow, so the links arm again a fixed time (about 199 ns) after the
+  marker of the links that aligned. Where the orbit less the skew is shorter
+  than that, as at ORBIT_LENGTH 12 with two groups of links more than about
+  100 ns apart, the other links' next marker always passes before they arm,
+  and the controller realigns once an orbit for ever. Release 1.4 (the spare
+  base and ECO 2) has the alignment time-out of section Realignment instead,
+  and the realign run's short-orbit case fails on the RTL without it.
+- The skew run shows a failed first alignment on some seeds (3 among them): a
+  link that has not locked by the first marker misses it, and the controller
+  realigns and recovers, at the time-out in release 1.4 and once the earliest
+  link's buffer has filled to 64 words in earlier releases. The released
+  47-block run does the same on those seeds. A probe
   inside the design found it. The testbench checks only that the first event
   delivered is a marker event, so it does not count the lost alignment.
 - In shift mode the reset bypass carries ``core_rst_n`` from the top's port

@@ -1,11 +1,12 @@
 # ECO 2: METAL-ONLY FIX OF THE SHORT CORE RESET
 # Included by the root Makefile after flow/spare.mk. The RTL and testbench
-# change is kept as patches in eco/, applied after ECO 1's to a copy under
+# change is kept as patches in eco/, applied after the base's to a copy under
 # build/eco2, and the layout change is a stage on the spare base's final top
 # that reconnects spare cells and routes only the nets that it touches.
 ECO2_DIR       = $(BUILD_DIR)/eco2
 ECO2_FINAL_DIR = $(ECO2_DIR)/final
-ECO2_PATCHES   = eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco2_rtl.patch eco/eco2_tb.patch
+ECO2_PATCHES   = eco/eco1_rtl.patch eco/eco1_tb.patch eco/realign_rtl.patch eco/realign_tb.patch \
+  eco/eco2_rtl.patch eco/eco2_tb.patch
 SPARE_TOP_FINAL_DIR = $(SPARE_DIR)/guillemot_cti/final
 SPARE_PARTITION_FINAL_DIR = $(SPARE_DIR)/link_partition/final
 
