@@ -257,7 +257,7 @@ RTL patch, the testbench patch and the base's own checks.
      - Budgets set at the flow's share are still too kind, since sign-off read 14 ps more on these wire-heavy paths at the grade, and a share measured once on a top closed against the old partition may change.
      - medium
      - The share was measured on the base's first top in sign-off's parasitics, per port group (572 to 636 ps), and the budgets are set 24 to 58 ps above it (630 to 670 ps). The final top's shares are checked against the budgets with the measured gap of 15 ps added, as one of the base's own checks, which fails on the released budgets.
-     - ``make check-port-shares`` and its self-test on the final top (records ``runs/checks/spare/port_shares.txt``): 579.0 to 609.7 ps with the gap, and 565.6 to 583.2 ps in sign-off's parasitics (run ``spare_top_signoff``), all within the budgets; before and after in ``runs/spare_base.rst``.
+     - ``make check-port-shares`` and its self-test on the final top (records ``runs/checks/spare/port_shares.txt``): 560.0 to 636.8 ps with the gap, and 556.3 to 625.4 ps in sign-off's parasitics (run ``realign_top_signoff``), all within the budgets; before and after in ``runs/spare_base.rst`` and ``runs/realign_timeout.rst``.
    * - S5
      - In test mode the reset synchronizers and the catch are bypassed, a short core pulse resets the core without raising CORE_IN_RESET, and a hold would swallow the next request and hang the bus where release 1.0 performs the access.
      - medium

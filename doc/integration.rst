@@ -351,7 +351,11 @@ whatever the order:
 - After ``core_rst_n`` rises, the block aligns by itself at the next orbit
   marker once every link has locked (CONTROL.ENABLE resets to 1). ORBIT_LENGTH
   must be written before the first marker if the orbit is not 3,564
-  crossings.
+  crossings. In releases 1.0 to 1.3 an orbit of 12 crossings with more than
+  about 100 ns of skew between links can keep the block realigning once an
+  orbit for ever, so those releases need ORBIT_LENGTH 18 or more at such
+  skew. The spare base and ECO 2 realign after a time-out instead and serve
+  every ORBIT_LENGTH.
 - An rx reset of an aligned quad drops the event in progress and realigns all
   16 links.
 - An AHB master held in the same fabric reset as ``hresetn`` and released
@@ -701,33 +705,33 @@ another top must keep its share of each path within them:
      - in
      - 630 ps
      - 572.1 ps
-     - 592.3 ps
+     - 593.7 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 660 ps
      - 626.6 ps
-     - 609.7 ps
+     - 622.3 ps
    * - ``word_valid``, ``word_data``
      - out
      - 660 ps
      - 635.7 ps
-     - 581.9 ps
+     - 636.8 ps
    * - ``link_words``, ``link_status``, ``realign_ack``
      - out
      - 660 ps
      - 621.2 ps
-     - 585.9 ps
+     - 592.9 ps
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 670 ps
      - 634.4 ps
-     - 579.0 ps
+     - 560.0 ps
 
-In sign-off's parasitics the final top takes 570.4, 583.2, 573.1, 565.6
-and 571.7 ps of the five groups (run ``spare_top_signoff``). Hold keeps the
+In sign-off's parasitics the final top takes 564.8, 595.2, 625.4, 581.3
+and 556.3 ps of the five groups (run ``realign_top_signoff``). Hold keeps the
 released 0 ps for inputs and -40 ps for outputs. The first top is run
-``spare_top_1`` and the final one ``spare_layout_8``
-(``runs/spare_base.rst``).
+``spare_top_1`` (``runs/spare_base.rst``) and the final one
+``realign_top_layout`` (``runs/realign_timeout.rst``).
 
 ECO 2 across a short core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -759,7 +763,7 @@ Insertion and hold by corner
 
 Insertion from each clock port of the base, flat across both levels with
 the final parasitics (``guillemot_cti_clock_insertion.rpt``, run
-``spare_handoff``). ECO 2 changes no clock net.
+``realign_handoff``). ECO 2 changes no clock net.
 
 .. list-table::
    :header-rows: 1
@@ -769,33 +773,32 @@ the final parasitics (``guillemot_cti_clock_insertion.rpt``, run
      - SS least, mean, most (ps)
      - FF least, mean, most (ps)
    * - ``clk_core``, all levels
-     - 11,050
-     - 328.4, 407.0, 427.4
-     - 182.1, 225.1, 249.1
+     - 11,058
+     - 297.6, 371.3, 402.7
+     - 156.2, 205.5, 235.0
    * - ``clk_core``, top's own registers
-     - 6,826
-     - 331.0, 410.4, 427.4
-     - 182.1, 223.3, 234.0
+     - 6,834
+     - 297.6, 374.4, 402.7
+     - 156.2, 204.6, 230.6
    * - ``clk_core``, partition registers
      - 4,224
-     - 328.4, 401.5, 418.5
-     - 186.3, 227.9, 249.1
+     - 301.3, 366.3, 397.1
+     - 166.5, 206.9, 235.0
    * - ``rx_clk_0`` to ``rx_clk_3``
      - 2,887 each
-     - 158.3 to 159.0, 205.6 to 206.4, 238.5 to 239.2
-     - 82.7 to 83.1, 110.4 to 110.8, 129.1 to 129.6
+     - 158.3 to 159.2, 205.6 to 206.6, 238.5 to 239.4
+     - 82.7 to 83.2, 110.4 to 110.9, 129.1 to 129.6
    * - ``hclk``
      - 97
-     - 78.8, 93.8, 94.8
-     - 43.9, 52.9, 54.1
+     - 74.4, 89.9, 91.1
+     - 41.3, 49.9, 50.6
 
 The register counts include the spare flops, which hang on the trees. The
-cluster finder's ring registers should be clocked about 410.4 ps (SS) and
-223.3 ps (FF) after the ``clk_core`` edge at the block's port.
+cluster finder's ring registers should be clocked about 374.4 ps (SS) and
+204.6 ps (FF) after the ``clk_core`` edge at the block's port.
 
 Hold by corner, from the final databases with the flow's extraction and the
-hand-off constraints, is the same in both modes (runs ``spare_handoff`` and
-``eco2_handoff``):
+hand-off constraints, is the same in both modes (run ``realign_handoff``):
 
 .. list-table::
    :header-rows: 1
@@ -811,15 +814,15 @@ hand-off constraints, is the same in both modes (runs ``spare_handoff`` and
      - +7.8
      - 710
    * - ``guillemot_cti``, base, partitions by their models
-     - +26.0
-     - +16.8
-     - +8.8
-     - 3,841
+     - +15.7
+     - +14.2
+     - +9.2
+     - 6,066
    * - ``guillemot_cti``, ECO 2
-     - +26.0
-     - +16.8
-     - +8.9
-     - 3,841
+     - +15.7
+     - +14.2
+     - +9.2
+     - 6,066
 
 Ring read port and software
 ---------------------------

@@ -143,3 +143,8 @@ bars (run ``eco2_signoff``, excerpt in ``runs/signoff/spare_eco2/``):
    SIGNOFF PASS guillemot_cti_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The release run, from a clean clone with the release bars, has not run yet.
+
+The stage ran again unchanged on the base laid out with the alignment
+time-out (run ``realign_eco2_layout``, final DEF 2aee0173): the same 17
+spares, 22 nets routed again and no cell added, removed, moved or resized
+(``runs/realign_timeout.rst``).

@@ -50,35 +50,35 @@ guillemot_cti_eco1,wire_length_um,708057
 guillemot_cti_eco2,bench_event_latency_cycles,21
 guillemot_cti_eco2,bench_event_period_cycles,168
 guillemot_cti_eco2,bench_readout_cycles,112
-guillemot_cti_eco2,cell_area_um2,6720.87
+guillemot_cti_eco2,cell_area_um2,7154.86
 guillemot_cti_eco2,core_area_um2,77970.6
 guillemot_cti_eco2,die_area_um2,79424.8
-guillemot_cti_eco2,excepted_endpoints,1410
+guillemot_cti_eco2,excepted_endpoints,1426
 guillemot_cti_eco2,exceptions,14
-guillemot_cti_eco2,hold_slack_ns,0.008925
+guillemot_cti_eco2,hold_slack_ns,0.009136
 guillemot_cti_eco2,max_delays_ns,0.891
 guillemot_cti_eco2,period_ns,0.891
-guillemot_cti_eco2,power_mw,144.675
-guillemot_cti_eco2,setup_slack_ns,0.061897
-guillemot_cti_eco2,synth_cells,22344
-guillemot_cti_eco2,timed_endpoints,33445
-guillemot_cti_eco2,wire_length_um,708940
+guillemot_cti_eco2,power_mw,145.6
+guillemot_cti_eco2,setup_slack_ns,0.052672
+guillemot_cti_eco2,synth_cells,22337
+guillemot_cti_eco2,timed_endpoints,33477
+guillemot_cti_eco2,wire_length_um,726161
 guillemot_cti_spare,bench_event_latency_cycles,21
 guillemot_cti_spare,bench_event_period_cycles,168
 guillemot_cti_spare,bench_readout_cycles,112
-guillemot_cti_spare,cell_area_um2,6720.87
+guillemot_cti_spare,cell_area_um2,7154.86
 guillemot_cti_spare,core_area_um2,77970.6
 guillemot_cti_spare,die_area_um2,79424.8
-guillemot_cti_spare,excepted_endpoints,1402
+guillemot_cti_spare,excepted_endpoints,1418
 guillemot_cti_spare,exceptions,14
-guillemot_cti_spare,hold_slack_ns,0.008935
+guillemot_cti_spare,hold_slack_ns,0.009137
 guillemot_cti_spare,max_delays_ns,0.891
 guillemot_cti_spare,period_ns,0.891
-guillemot_cti_spare,power_mw,144.675
-guillemot_cti_spare,setup_slack_ns,0.061882
-guillemot_cti_spare,synth_cells,22498
-guillemot_cti_spare,timed_endpoints,33437
-guillemot_cti_spare,wire_length_um,708733
+guillemot_cti_spare,power_mw,145.599
+guillemot_cti_spare,setup_slack_ns,0.052669
+guillemot_cti_spare,synth_cells,22333
+guillemot_cti_spare,timed_endpoints,33469
+guillemot_cti_spare,wire_length_um,725940
 link_partition,bench_event_latency_cycles,21
 link_partition,bench_event_period_cycles,168
 link_partition,bench_readout_cycles,112

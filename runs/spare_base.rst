@@ -222,3 +222,7 @@ spare-checks`` passed every own check on them (``runs/checks/spare/``):
 
 The self-tests of the spare map (a reach of 10 um) and of the port shares
 (the released budgets) failed as they must.
+
+The top was laid out again after this record with the alignment time-out in
+its RTL (run ``realign_top_layout``, final DEF 8886a19b), and the partition
+rebuilt to c5c85e46. Its figures are in ``runs/realign_timeout.rst``.
