@@ -483,7 +483,7 @@ fields read 0, and writes to them are ignored.
      - CONTROL
      - RW
      - 0x1
-     - bit 0 ENABLE (the controller aligns and issues; clearing it drops the event in progress, counted in DROP_COUNT, and stops the controller, and setting it again starts a realignment), bit 4 FORCE_REALIGN (write 1, reads 0)
+     - bit 0 ENABLE (the controller aligns and issues), bit 4 FORCE_REALIGN (write 1, reads 0). Clearing ENABLE drops the event in progress, counted in DROP_COUNT, and stops the controller. Setting it again starts a realignment.
    * - 0x0014
      - ORBIT_LENGTH
      - RW
@@ -533,7 +533,7 @@ fields read 0, and writes to them are ignored.
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 ALIGNED, bit 1 REALIGN, bit 2 SKIP, bit 3 DROP, bit 4 LINK_FAULT (release 1.1). ALIGNED is set when the links have aligned and the controller runs; REALIGN, SKIP and DROP at each count of REALIGN_COUNT, SKIP_COUNT and DROP_COUNT, the realignment that follows every core reset included. A bit that its event sets at the edge of a clearing write reads 1, as LINK_FAULT does.
+     - bit 0 ALIGNED, bit 1 REALIGN, bit 2 SKIP, bit 3 DROP, bit 4 LINK_FAULT (release 1.1). ALIGNED is set when the links have aligned and the controller runs. REALIGN, SKIP and DROP are set at each count of REALIGN_COUNT, SKIP_COUNT and DROP_COUNT, the realignment that follows every core reset included. A bit that its event sets at the edge of a clearing write reads 1, as LINK_FAULT does.
    * - 0x003C
      - IRQ_ENABLE
      - RW
