@@ -142,7 +142,7 @@ bars (run ``eco2_signoff``, excerpt in ``runs/signoff/spare_eco2/``):
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS guillemot_cti_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The release run, from a clean clone with the release bars, has not run yet.
+The release run, from a clean clone with the release bars, is run ``release_1_4`` (``runs/release_1_4.rst``).
 
 The stage ran again unchanged on the base laid out with the alignment
 time-out (run ``realign_eco2_layout``, final DEF 2aee0173): the same 17
