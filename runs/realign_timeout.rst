@@ -230,6 +230,5 @@ record check compared them and passed. The mutant check left four
 survivors at the top, all listed with their reasons in ``tests/README.rst``,
 and none lies in the time-out's logic.
 
-Not run here: the release run, recorded in ``runs/release_1_4.rst``, and
-release bars), and the short-orbit case on the final netlists outside
-sign-off's own gate-level runs.
+Not run here: the short-orbit case on the final netlists outside sign-off's
+own gate-level runs. The release run is recorded in ``runs/release_1_4.rst``.
