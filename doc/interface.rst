@@ -414,9 +414,10 @@ find no free slot are skipped, and ``ring_crossing`` shows the gap.
 Latency: from the falling ``rx_clk`` edge at which the capture register takes
 the last bit of step 55's block on the latest link to the first ``ring_valid``
 of that event, with ``ring_ready`` high and a slot free, at most 24 core cycles.
-It is 20.1 to 20.9 core cycles when the latest link has a bit offset other than
-0, and 22.8 to 23.8 at bit offset 0, where the receiver takes the block from the
-older port word.
+It is 20.0 to 21.0 core cycles when no link is at bit offset 0. A receiver takes
+a block that starts at bit 0 of a port word one ``rx_clk`` cycle after it
+captures that word, so links at bit offset 0 can add up to 2.8 cycles, to at
+most 23.8.
 
 AHB-Lite slave
 --------------

@@ -104,6 +104,9 @@ run_level() {
   cat "$dir/summary.txt"
 }
 
-run_level eco1 designs/guillemot_cti_eco1.json 0.891 &
-run_level 1g2 designs/guillemot_cti_1g2.json 0.8316 &
-wait
+run_level eco1 designs/guillemot_cti_eco1.json 0.891 & eco1=$!
+run_level 1g2 designs/guillemot_cti_1g2.json 0.8316 & grade=$!
+status=0
+wait $eco1 || { echo "probe: ECO 1 level failed"; status=1; }
+wait $grade || { echo "probe: grade level failed"; status=1; }
+exit $status
